@@ -39,12 +39,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-set_clock_gating -cells sg13g2_slgcp_1
+# Single registers with an enable get a gate too, which the share of
+# gated flops needs at the top.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 1
 
 # The units that the floorplan places by region keep their borders, so that
 # every cell of the flat netlist carries its unit's path.
 if {[llength $::env(SYNTH_KEEP)]} {
-  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP)
 }
 
 # ----------------------------------------------------------------------------
@@ -56,6 +58,8 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$read_options {*}$::env(SYNTH_RTL)
 
+# The top's constraints time its reset ports for synthesis when this is set.
+set synthesis_times_resets 1
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------

@@ -32,7 +32,13 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 # The flow's own synthesis is skipped: the netlist and constraints are put in
-# place as its results, and make is told that they are up to date.
+# place as its results, and make is told that they are up to date. The
+# routed design gets laypnr's own repair on extracted parasitics.
+# The router rests after three starts that leave many violations unless it
+# has time left to spend; at the top it gave up with 1,903 violations over
+# u_part1 after 516 s, where another placement closed after six starts.
+ROUTER_ARGS := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -droute_time_limit 2400
+
 # $(call layout,LEVEL,TARGETS,LOG)
 define layout
 	mkdir -p $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
@@ -43,6 +49,8 @@ define layout
 	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	  OPENROAD_EXE=$(LAYOUT_EXE) \
 	  NUM_CORES=$(TOOL_THREADS) \
+	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/repair_routed.tcl \
+	  DETAILED_ROUTE_ARGS='$(ROUTER_ARGS)' \
 	  -o $(CURDIR)/$(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base/1_2_yosys.v \
 	  -o $(CURDIR)/$(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base/1_2_yosys.sdc \
 	  $(2) 2>&1 | tee $(BUILD)/$(1)/$(3)

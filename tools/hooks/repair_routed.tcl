@@ -1,0 +1,13 @@
+# ============================================================================
+# repair_routed.tcl
+# Timing repair on the routed design, laypnr's own
+# ============================================================================
+
+# Detailed routing can take a net far round the SRAMs: at the top one
+# address net of a context bank came out 1.27 mm long, behind an
+# sg13g2_o21ai_1, and missed setup by 0.46 ns on extracted parasitics
+# after the global-route repair had met it. laypnr repairs such nets on
+# extraction, routes the change and extracts again, and undoes a round that
+# loses.
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -hold_margin 0.05
