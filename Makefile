@@ -59,7 +59,10 @@ include scripts/own.mk
 # Scripts of the layout itself; those that only read a layout are left out.
 READ_ONLY_SCRIPTS := save_picture.tcl write_views.tcl check_floorplan.tcl check_route.tcl \
                      write_scan_chains.tcl
+# A level's own scripts are named after it and touch no other level.
 FLOW_SCRIPTS := $(filter-out $(addprefix flow/scripts/,$(READ_ONLY_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
+PARTITION_SCRIPTS := $(filter-out flow/scripts/$(TOP)_%,$(FLOW_SCRIPTS))
+TOP_SCRIPTS       := $(filter-out flow/scripts/$(PARTITION)_%,$(FLOW_SCRIPTS))
 
 # Paths inside a level's layout run
 RESULTS     = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
@@ -130,14 +133,14 @@ define route
 endef
 
 $(BUILD)/$(PARTITION)/placed.def: $(BUILD)/$(PARTITION)/synth.v flow/$(PARTITION)/config.mk \
-                                  flow/constraints/$(PARTITION).func.sdc $(FLOW_SCRIPTS)
+                                  flow/constraints/$(PARTITION).func.sdc $(PARTITION_SCRIPTS)
 	$(call place,$(PARTITION))
 
 $(BUILD)/$(PARTITION)/final.def: $(BUILD)/$(PARTITION)/placed.def flow/scripts/merge_gds.py
 	$(call route,$(PARTITION),$(CELL_GDS) $(call SRAM_GDS,$(LANE_SRAM)))
 
 $(BUILD)/$(TOP)/placed.def: $(BUILD)/$(TOP)/synth.v $(PARTITION_VIEWS)/$(PARTITION).lef \
-                            flow/$(TOP)/config.mk flow/constraints/$(TOP).func.sdc $(FLOW_SCRIPTS)
+                            flow/$(TOP)/config.mk flow/constraints/$(TOP).func.sdc $(TOP_SCRIPTS)
 	$(call place,$(TOP))
 
 $(BUILD)/$(TOP)/final.def: $(BUILD)/$(TOP)/placed.def $(BUILD)/$(PARTITION)/final.def flow/scripts/merge_gds.py

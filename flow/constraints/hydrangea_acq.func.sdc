@@ -94,9 +94,19 @@ set_input_delay {*}$hclk_reference -min 0.0                           [get_ports
 # rst_n is asserted asynchronously and released through the reset
 # synchronizer, so its path into the synchronizer keeps a one-cycle bound
 # instead of recovery and removal checks.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# Removal against an asynchronous release has no meaning; the bound above stays.
-set_false_path -hold -from [get_ports rst_n]
+#
+# Synthesis keeps a multiplexer instead of a clock gate for every enable
+# behind a reset that an excepted or untimed port reaches, which takes in
+# every register on the synchronized reset. For synthesis alone, rst_n and
+# the bypass select test_mode are timed as clk inputs instead.
+if {[info exists synthesis_times_resets]} {
+  set_input_delay {*}$clk_reference -max 0.0 [get_ports {rst_n test_mode}]
+  set_input_delay {*}$clk_reference -min 0.0 [get_ports {rst_n test_mode}]
+} else {
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  # Removal against an asynchronous release has no meaning; the bound above stays.
+  set_false_path -hold -from [get_ports rst_n]
+}
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and hclk

@@ -57,6 +57,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 # runs upright beside the bank stack, where only Metal2 and Metal4 are free.
 # With the partition's settings, and with 0.45 and 0.35 on Metal2 and Metal3,
 # global routing overflowed beside the banks, so little is held back here.
+# Metal5 keeps nothing in hand: the rows of the corridors over the partitions
+# that the partition's straps enter keep one or two tracks, and with a tenth
+# held back global routing overflowed there. TopMetal1 is closed over the
+# partitions by the global-route hook.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.25 Metal3 0.25 Metal4 0.10 Metal5 0.0 TopMetal1 0.0
 
 export MIN_ROUTING_LAYER = Metal2
@@ -85,6 +89,12 @@ export TIMING_SDC             = $(FLOW_DIR)/constraints/hydrangea_acq.func.sdc
 
 # Hold into the context banks needs a margin.
 export HOLD_SLACK_MARGIN = 0.1
+
+# The repair on global routes filled the channel between u_part0 and u_part1
+# with repeaters and global routing then failed there (GRT-0232, over 300%
+# of the tracks); timing is repaired after the clock tree and again on the
+# routed design instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Routing and finish

@@ -45,8 +45,19 @@ foreach segment {0 1} {
 
   set members [lindex $halves $segment]
   set seconds [scan_second_stages $members]
-  set order [scan_order [lmap inst $members {expr {$inst in [dict values $seconds] ? [continue] : $inst}}] $start $stripe]
-  set order [scan_pair_synchronizers [lreverse $order] $seconds]
+  set order [lreverse [scan_order [lmap inst $members {expr {$inst in [dict values $seconds] ? [continue] : $inst}}] $start $stripe]]
+
+  # The segment ends on the flop with a reset that is nearest its end, so
+  # that the scan output is known once the partition is reset.
+  for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
+    set inst [lindex $order $at]
+    if {[scan_has_reset $inst] && ![dict exists $seconds $inst] && ![scan_first_stage $inst]} break
+  }
+  if {$at < 0} {
+    error "acq_partition_scan: segment $segment has no flop with a reset"
+  }
+  set order [concat [lreplace $order $at $at] [list $inst]]
+  set order [scan_pair_synchronizers $order $seconds]
 
   set last [scan_link [scan_start_net $scan_in] $order]
   scan_drive_port $scan_out $last scan_out_buffer_$segment

@@ -579,6 +579,17 @@ dict for {index traced} $chains {
 }
 result scan_synchronizers [expr {![llength $bad]}] "[llength $bad] first stages not followed by their second stage [lrange $bad 0 2]"
 
+# each chain ends on a flop with a reset, or on a partition, so that the
+# scan outputs are known after reset
+set bad {}
+dict for {index traced} $chains {
+  set last [lindex $traced 0 end 0]
+  if {$last eq "" || (![[$last getMaster] isBlock] && ![scan_has_reset $last])} {
+    lappend bad "chain $index"
+  }
+}
+result scan_ends [expr {![llength $bad]}] "[llength $bad] chains end on a flop without a reset [lrange $bad 0 2]"
+
 # a lockup latch, reset tied off, wherever the clock source changes and
 # before each partition
 set bad {}

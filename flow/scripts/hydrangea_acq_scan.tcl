@@ -11,8 +11,8 @@
 # x, the western part for the chains into u_part0 and u_part1, and then by
 # height, so that each segment keeps to a band of the top region. The hclk
 # flops, west half and east half, form the second part of segments 0 and 1,
-# behind a lockup latch on clk. Each segment so begins on clk, as its scan
-# input port is timed.
+# between a lockup latch on clk and one on hclk. Each segment so begins on
+# clk, as its scan input port is timed.
 
 source [file join [file dirname [info script]] release_regions.tcl]
 source [file join [file dirname [info script]] scan_procs.tcl]

@@ -83,6 +83,20 @@ proc scan_clock_pin {inst} {
   return NULL
 }
 
+# A flop whose reset pin comes from a reset net rather than a tie cell.
+proc scan_has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # ----------------------------------------------------------------------------
 # Order by location
 # ----------------------------------------------------------------------------

@@ -63,3 +63,65 @@ foreach pattern $excluded {
   }
 }
 puts "scan_swap: $swapped flops swapped, kept out: [join $kept {, }]"
+
+# ----------------------------------------------------------------------------
+# Test enables of the clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of the clock gates that it infers low, and
+# the flops behind them would get no clock while the chains shift. Every
+# clock gate whose test enable does not already come from scan_en gets it.
+source [file join [file dirname [info script]] scan_procs.tcl]
+
+set gates [lmap inst [$block getInsts] {expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set joined 0
+foreach inst $gates {
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  set source ""
+  while {$net ne "NULL" && $source eq ""} {
+    foreach bterm [$net getBTerms] {
+      set source [$bterm getName]
+    }
+    if {$source ne ""} break
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    set pass [scan_pass_input [$driver getInst]]
+    if {![llength $pass] || [lindex $pass 1]} break
+    set net [[lindex $pass 0] getNet]
+  }
+  if {$source eq "scan_en"} continue
+  set old_net [$enable getNet]
+  $enable disconnect
+  $enable connect $scan_enable
+  incr joined
+
+  # the tie cell that held it low, and buffers behind it, go once they
+  # drive nothing
+  set net $old_net
+  while {$net ne "NULL"} {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads || [llength [$net getBTerms]]} break
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $net
+    set net NULL
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      odb::dbInst_destroy $driver
+    } elseif {[llength [scan_pass_input $driver]]} {
+      set net [[lindex [scan_pass_input $driver] 0] getNet]
+      odb::dbInst_destroy $driver
+    }
+  }
+}
+puts "scan_swap: $joined clock gates get their test enable from scan_en"

@@ -35,7 +35,7 @@ proc stage_summary {stage} {
     [format "%-22s %d"   cells                 $cells] \
     [format "%-22s %.0f" cell_area_um2         $cell_area] \
     [format "%-22s %.2f" utilization_pct       [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
-  foreach scene {slow fast} {
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
     lappend lines \
       [format "%-22s %.3f" setup_ws_${scene}_ns  [worst_slack -max -scene $scene]] \
       [format "%-22s %.3f" setup_tns_${scene}_ns [total_negative_slack -max -scene $scene]] \
