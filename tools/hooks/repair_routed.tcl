@@ -9,5 +9,8 @@
 # after the global-route repair had met it. laypnr repairs such nets on
 # extraction, routes the change and extracts again, and undoes a round that
 # loses.
+# The level's setup margin carries over, since sign-off extracts the slow
+# corner with 12% more capacitance than this nominal extraction.
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -hold_margin 0.05
+  -setup_margin $setup_margin -hold_margin 0.05
