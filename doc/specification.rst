@@ -529,25 +529,27 @@ chains are stitched in the layout flow.
 The block sits between the channelizer to the north and the demodulator bank
 to the south. Samples enter on the north edge, hand-off and status use the
 south edge, and AHB-Lite, clocks, resets and scan use the west edge. The
-outline is a rectangle about four times as long as it is high, and it is fixed
-at RTL freeze from a placed utilization of 64% in the partitions. Until then
-the first outline, sized from the trial placement at L = 2, is used.
+outline is a rectangle four times as long as it is high, fixed at RTL freeze
+from a placed utilization of 64% in the partitions. The table gives the
+outline and the widths of its parts.
 
 ============== ==================== ===========================================
 Item           Width x height (um)  Note
 ============== ==================== ===========================================
-hydrangea_acq  5812.80 x 1224.72    first outline, 4.75 to 1
+hydrangea_acq  5352.48 x 1338.12    4 to 1, 7,162,261 um2
 west strip     40.32                port and clock input buffers
-acq_partition  1132.80 x 1224.72    four copies, each the block's full height
+acq_partition  1034.40 x 1338.12    four copies, each the block's full height
 channels       20.16                between u_part0 and u_part1, u_part2 and
                                     u_part3
-top region     1200.96              capture, context banks, control
+top region     1134.24              capture, context banks, control
 ============== ==================== ===========================================
 
-The partition width follows from its placed cell area with every flop counted
-as a scan flop (about 537,000 um2) plus four lane buffers (318,880 um2) at 64%
-of the core, over a core height of 1186.92 um. The core stops five rows short
-of the north and south edges, which carry the top's supply rails.
+The partition's core is 1032.48 x 1300.32 um (1,342,554 um2). It holds the
+partition's placed cell area with every flop a scan flop plus its four lane
+buffers (318,880 um2) at 64% of the core, and its height is the one at which
+the block is four times as long as it is high with a top region of about the
+area that the first placements used. The core stops five rows short of the
+north and south edges, which carry the top's supply rails.
 
 11.2 Order of the levels
 ------------------------

@@ -36,6 +36,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctx_rsp_data[56]", "ctx_rsp_data[57]", "ctx_rsp_data[58]", "ctx_rsp_data[59]",
+          "ctx_rsp_data[60]", "ctx_rsp_data[61]", "ctx_rsp_data[62]", "ctx_rsp_data[63]"]
+reason = "no record or configuration word that a lane reads has a field in bits 63:56"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -35,8 +35,8 @@ export CORNERS = slow fast
 # 18.9 um (five rows) short of the north and south edges, which the top
 # keeps for its supply rails, and two sites short of the west and east
 # edges, so that no Metal5 strap reaches the boundary.
-export DIE_AREA  = 0 0 1132.80 1224.72
-export CORE_AREA = 0.96 18.90 1131.84 1205.82
+export DIE_AREA  = 0 0 1034.40 1338.12
+export CORE_AREA = 0.96 18.90 1033.44 1319.22
 
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/route_layers.tcl
@@ -78,6 +78,11 @@ export TIMING_SDC             = $(FLOW_DIR)/constraints/acq_partition.func.sdc
 
 # Hold into the lane buffers needs a margin.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# flow's nominal extraction; a first routed partition at +0.062 ns here read
+# -0.147 ns there.
+export SETUP_SLACK_MARGIN = 0.25
 
 # ----------------------------------------------------------------------------
 # Routing and finish

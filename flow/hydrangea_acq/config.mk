@@ -39,8 +39,8 @@ export CORNERS = slow fast
 # West strip 40.32, four partitions of 1132.80, two channels of 20.16 and a
 # top region of 1200.96 um. The core is the die, since the partitions span
 # its height; the rows script clears the edge bands for the supply rails.
-export DIE_AREA  = 0 0 5812.80 1224.72
-export CORE_AREA = 0 0 5812.80 1224.72
+export DIE_AREA  = 0 0 5352.48 1338.12
+export CORE_AREA = 0 0 5352.48 1338.12
 
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/route_layers.tcl
@@ -89,6 +89,11 @@ export TIMING_SDC             = $(FLOW_DIR)/constraints/hydrangea_acq.func.sdc
 
 # Hold into the context banks needs a margin.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# flow's nominal extraction; a first routed partition at +0.062 ns here read
+# -0.147 ns there.
+export SETUP_SLACK_MARGIN = 0.25
 
 # The repair on global routes filled the channel between u_part0 and u_part1
 # with repeaters and global routing then failed there (GRT-0232, over 300%

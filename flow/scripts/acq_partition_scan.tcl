@@ -59,7 +59,7 @@ foreach segment {0 1} {
   set order [concat [lreplace $order $at $at] [list $inst]]
   set order [scan_pair_synchronizers $order $seconds]
 
-  set last [scan_link [scan_start_net $scan_in] $order]
+  set last [scan_link [scan_buffer_input $scan_in scan_in_buffer_$segment] $order]
   scan_drive_port $scan_out $last scan_out_buffer_$segment
   puts "acq_partition_scan: segment $segment holds [llength $order] flops"
 }

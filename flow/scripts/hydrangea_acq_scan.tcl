@@ -116,7 +116,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # the RTL feeds the partition straight from the port
   $partition_pin disconnect
-  set net [scan_start_net $scan_in]
+  set net [scan_buffer_input $scan_in scan_in_buffer_$chain]
   set count 0
   set clock ""
 
@@ -159,6 +159,72 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $partition_pin connect $net
   puts "hydrangea_acq_scan: chain $chain holds $count top flops before [scan_plain $partition]/scan_in\[[expr {$chain % 2}]\]"
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# Left to the repair, the tree of scan_en began at its west-edge pin and
+# branched in the channel west of u_part1, and each branch took its own
+# corridor track over u_part1 (110 buffers of scan_en stood in that channel
+# once the inferred clock gates joined it, and global routing overflowed
+# there). One buffer at the top region's west edge, level with the pin, now
+# drives every scan flop and clock gate of the top, so that the net from the
+# pin crosses the corridor once and the tree below stays in the region. The
+# partitions' scan_en pins stay on the pin's net.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+
+# The loads behind synthesis's buffers on scan_en, which go
+set leaves {}
+set partition_pins {}
+set tree {}
+set queue [list [list $scan_en_net 0]]
+while {[llength $queue]} {
+  set queue [lassign $queue head]
+  lassign $head net inversions
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pass [scan_pass_input $inst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend partition_pins $iterm
+    } elseif {[llength $pass] && [lindex $pass 0] eq $iterm && ![string match *lgcp* [[$inst getMaster] getName]]} {
+      lappend tree $inst
+      lappend queue [list [[scan_output $inst] getNet] [expr {$inversions + [lindex $pass 1]}]]
+    } elseif {$inversions % 2} {
+      error "hydrangea_acq_scan: [scan_plain $inst] takes scan_en inverted"
+    } else {
+      lappend leaves $iterm
+    }
+  }
+}
+foreach inst $tree {
+  set output_net [[scan_output $inst] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+foreach iterm $partition_pins {
+  $iterm disconnect
+  $iterm connect $scan_en_net
+}
+
+set region_west 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acq_partition" && [$inst getOrient] eq "MY"} {
+    set region_west [expr {max($region_west, [[$inst getBBox] xMax] / double($units))}]
+  }
+}
+set pin_box [[$block findBTerm scan_en] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+set scan_en_root [scan_new_cell sg13g2_buf_8 scan_enable_root [list [expr {$region_west + 10.0}] $pin_y]]
+set root_net [odb::dbNet_create $block scan_enable_top]
+[$scan_en_root findITerm A] connect $scan_en_net
+[$scan_en_root findITerm X] connect $root_net
+foreach iterm $leaves {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+$scan_en_root setDoNotTouch 1
+puts "hydrangea_acq_scan: scan_en reaches [llength $leaves] top loads through one buffer at x [format %.1f [expr {$region_west + 10.0}]] um, [llength $tree] buffers removed"
 
 # The global placement is kept as DEF too, for tools that cannot read the
 # database.

@@ -197,24 +197,6 @@ proc scan_pair_synchronizers {order seconds} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-# The net that a scan input port drives, behind the port buffer if there is
-# one and it drives nothing else.
-proc scan_start_net {bterm} {
-  set net [$bterm getNet]
-  while {1} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} {
-      return $net
-    }
-    set inst [[lindex $loads 0] getInst]
-    set pass [scan_pass_input $inst]
-    if {![llength $pass] || [lindex $pass 1] != 0} {
-      return $net
-    }
-    set net [[scan_output $inst] getNet]
-  }
-}
-
 # A cell of the chain, placed at a point in microns; detailed placement
 # makes it legal.
 proc scan_new_cell {master name point} {
@@ -257,6 +239,25 @@ proc scan_lockup {net clock_net name point} {
   [$latch findITerm D] connect $net
   [$latch findITerm GATE_N] connect $clock_net
   return [scan_output_net $latch Q]
+}
+
+# A buffer at a scan input pin, so that the pin meets no logic; the layout
+# flow buffers the functional ports only. Returns the buffer's output net.
+proc scan_buffer_input {bterm name} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+  }
+  set box [$bterm getBBox]
+  set buffer [scan_new_cell sg13g2_buf_2 $name \
+    [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  return $net
 }
 
 # Drives a scan output port from the net by a buffer at the pin. The tie
