@@ -998,9 +998,9 @@ module hydrangea_acq_tb;
     release_edge       = 0;
     watchdog_edges     = 100000;
     finished           = 1'b0;
-    rst_n              = 1'b0;
+    rst_n              = 1'b1;
     rst_n_next         = 1'b0;
-    hresetn            = 1'b0;
+    hresetn            = 1'b1;
     unlocked_next      = '0;
     dmd_unlocked       = '0;
     slot_cycle         = 11;
@@ -2270,6 +2270,14 @@ module hydrangea_acq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "frames";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     initialize(seed);
+
+    // The resets fall just after time 0. A clear acts on its level in
+    // silicon but on its falling edge in simulation, so every flop is then
+    // cleared before the first clock edge, whatever its power-up value.
+    #0.001;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+
     check_lane_vectors();
 
     case (test_name)
