@@ -7,8 +7,11 @@
 # south edge, both over the top region, on Metal4. AHB-Lite, clocks, resets
 # and scan use the west edge on Metal3, inside the height of the
 # partitions' SRAM strips, where the corridors carry them east over u_part0
-# and u_part1. The AHB slave, the clocks and the resets take the south band,
-# scan the north band.
+# and u_part1. The AHB inputs, the clocks and the resets take the south band;
+# scan and the AHB read data and response take the north band. With all of
+# the AHB slave in the south band, the south corridor over u_part1 carried
+# 208 nets against 165 in the north one, and detailed routing stalled at
+# about 1,000 Metal5 shorts and spacing faults there.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -101,8 +104,9 @@ proc ports_matching {patterns} {
 
 set north_ports      [ports_matching {smp_valid* smp_chan* smp_i* smp_q*}]
 set south_ports      [ports_matching {dmd_unlocked* res_ready res_valid res_last res_data*}]
+set west_north_ports [ports_matching {scan_en test_mode scan_in* scan_out* ahb_hrdata* ahb_hresp ahb_hreadyout}]
 set west_south_ports [ports_matching {clk hclk rst_n hresetn ahb_*}]
-set west_north_ports [ports_matching {scan_en test_mode scan_in* scan_out*}]
+set west_south_ports [lmap port $west_south_ports {expr {$port in $west_north_ports ? [continue] : $port}}]
 
 set placed [concat $north_ports $south_ports $west_south_ports $west_north_ports]
 foreach bterm [$block getBTerms] {
