@@ -536,20 +536,20 @@ outline and the widths of its parts.
 ============== ==================== ===========================================
 Item           Width x height (um)  Note
 ============== ==================== ===========================================
-hydrangea_acq  5352.48 x 1338.12    4 to 1, 7,162,261 um2
+hydrangea_acq  5443.20 x 1360.80    4 to 1, 7,407,107 um2
 west strip     40.32                port and clock input buffers
-acq_partition  1034.40 x 1338.12    four copies, each the block's full height
+acq_partition  1034.40 x 1360.80    four copies, each the block's full height
 channels       20.16                between u_part0 and u_part1, u_part2 and
                                     u_part3
-top region     1134.24              capture, context banks, control
+top region     1224.96              capture, context banks, control
 ============== ==================== ===========================================
 
 The partition's core is 1032.48 x 1300.32 um (1,342,554 um2). It holds the
 partition's placed cell area with every flop a scan flop plus its four lane
-buffers (318,880 um2) at 64% of the core, and its height is the one at which
-the block is four times as long as it is high with a top region of about the
-area that the first placements used. The core stops five rows short of the
-north and south edges, which carry the top's supply rails.
+buffers (318,880 um2) at 64% of the core. The core stops eight rows
+(30.24 um) short of the north and south edges, which carry the top's supply
+rails, and the block's height is the core's plus these two bands. The top
+region takes the rest of a length four times that height.
 
 11.2 Order of the levels
 ------------------------
@@ -582,6 +582,35 @@ The capture logic lies along the top region's north edge under the sample
 pins. The four context banks stand in the middle as two face-to-face pairs,
 with their controllers between. The scheduler, the convergence check, the
 hand-off logic and the AHB-Lite slave lie along the south edge.
+
+11.5 Power grid
+---------------
+
+Each rail enters at six TopMetal2 taps, three on each long edge at one sixth,
+one half and five sixths of the length. The table gives the grid of each
+level.
+
+========== ====================================================================
+Level      Grid
+========== ====================================================================
+top        a TopMetal1 rail pair in each 8-row edge band, 10.5 um wide, VDD
+           outside on the north edge and VSS outside on the south edge; each
+           tap is 20 x 10.5 um over its rail; Metal5 bridges take each
+           partition stripe end across the other net's rail; TopMetal1
+           stripes over the top region and a Metal4 pair in the west strip
+           and each channel join the Metal1 rails
+partition  TopMetal1 stripes 4 um wide at a pitch of 75.6 um for each net,
+           whose ends in the edge bands are the partition's supply pins; every
+           Metal1 rail joins every stripe of its net by a stacked via; Metal5
+           straps cross the SRAMs' Metal4 supply pins
+========== ====================================================================
+
+Most of the top's drop arises along the edge rails, which carry the
+partitions' current up to 900 um from a tap, so the rails take the whole band
+but a margin, the gap between them and the bridges' landing. No Metal5 strap
+runs over the partition's logic band. A strap on a rail takes the place of
+that rail's stacked vias with one short via array, and a sixth of the rails
+would then be fed from a single point.
 
 12. Timing budgets
 ==================

@@ -29,14 +29,14 @@ export CORNERS = slow fast
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The width comes from the first trial placement at L = 2: about 468,000 um2
-# of cells, 69,000 um2 more once every flop is a scan flop, and 318,900 um2
-# of lane buffers fill 64% of a core of 1130.88 x 1186.92 um. The core stops
-# 18.9 um (five rows) short of the north and south edges, which the top
-# keeps for its supply rails, and two sites short of the west and east
-# edges, so that no Metal5 strap reaches the boundary.
-export DIE_AREA  = 0 0 1034.40 1338.12
-export CORE_AREA = 0.96 18.90 1033.44 1319.22
+# The core keeps the area of the first outline's (1130.88 x 1186.92 um),
+# which the trial placement at L = 2 filled to 64% with every flop a scan
+# flop, at the height that makes the block four times as long as it is high.
+# It stops 30.24 um (eight rows) short of the north and south edges, which
+# the top keeps for its supply rails, and two sites short of the west and
+# east edges, so that no Metal5 strap reaches the boundary.
+export DIE_AREA  = 0 0 1034.40 1360.80
+export CORE_AREA = 0.96 30.24 1033.44 1330.56
 
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/route_layers.tcl

@@ -36,11 +36,11 @@ export CORNERS = slow fast
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# West strip 40.32, four partitions of 1132.80, two channels of 20.16 and a
-# top region of 1200.96 um. The core is the die, since the partitions span
+# West strip 40.32, four partitions of 1034.40, two channels of 20.16 and a
+# top region of 1224.96 um, four times as long as high. The core is the die, since the partitions span
 # its height; the rows script clears the edge bands for the supply rails.
-export DIE_AREA  = 0 0 5352.48 1338.12
-export CORE_AREA = 0 0 5352.48 1338.12
+export DIE_AREA  = 0 0 5443.20 1360.80
+export CORE_AREA = 0 0 5443.20 1360.80
 
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/route_layers.tcl

@@ -397,7 +397,7 @@ if {$level eq "hydrangea_acq"} {
 
   # pins by edge and interface
   set strip_height [expr {round(191.34 * $units)}]
-  set band [expr {round(5 * 3.78 * $units)}]
+  set band [expr {round(8 * 3.78 * $units)}]
   set west_bands [list [list [expr {[$die yMin] + $band}] [expr {[$die yMin] + $band + $strip_height}]] \
                        [list [expr {[$die yMax] - $band - $strip_height}] [expr {[$die yMax] - $band}]]]
   set bad {}

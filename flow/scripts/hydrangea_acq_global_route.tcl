@@ -21,7 +21,7 @@ source [file join [file dirname [info script]] hydrangea_acq_antennas.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set gcell 7.2
-set corridor_top 210.24
+set corridor_top [expr {8 * 3.78 + 191.34}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acq_partition"} continue
   set box [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] {expr {$value / double($units)}}]

@@ -16,8 +16,8 @@ set units [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_width [expr {[$die xMax] / double($units)}]
 
-# Cells stay out of the edge bands (five rows), which carry the rails.
-set edge_band   [expr {5 * 3.78}]
+# Cells stay out of the edge bands (eight rows), which carry the rails.
+set edge_band   [expr {8 * 3.78}]
 set core_bottom [expr {[$die yMin] / double($units) + $edge_band}]
 set core_top    [expr {[$die yMax] / double($units) - $edge_band}]
 

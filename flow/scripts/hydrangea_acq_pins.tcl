@@ -18,8 +18,8 @@ set units [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_width [expr {[$die xMax] / double($units)}]
 
-# The partitions' strips stand five rows inside the die's long edges.
-set edge_band   [expr {5 * 3.78}]
+# The partitions' strips stand eight rows inside the die's long edges.
+set edge_band   [expr {8 * 3.78}]
 set core_bottom [expr {[$die yMin] / double($units) + $edge_band}]
 set core_top    [expr {[$die yMax] / double($units) - $edge_band}]
 

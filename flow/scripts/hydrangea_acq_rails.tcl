@@ -32,8 +32,8 @@ set die_right  [$die xMax]
 set die_bottom [$die yMin]
 set die_top    [$die yMax]
 
-# The partitions' stripes end five rows inside the die; so do the top's.
-set band [dbu [expr {5 * 3.78}]]
+# The partitions' stripes end eight rows inside the die; so do the top's.
+set band [dbu [expr {8 * 3.78}]]
 set core_bottom [expr {$die_bottom + $band}]
 set core_top    [expr {$die_top - $band}]
 
@@ -60,7 +60,10 @@ puts "hydrangea_acq_rails: $clipped TopMetal1 stripes clipped to the edge bands"
 # ----------------------------------------------------------------------------
 # Rails
 # ----------------------------------------------------------------------------
-set rail_width  [dbu 5.0]
+# The rails carry each net along the block from six taps, and their
+# resistance sets the top's drop, so they take all of the band but the
+# margin, the gaps and the landing of the bridges.
+set rail_width  [dbu 10.5]
 set rail_margin [dbu 1.5]
 set rail_gap    [dbu 2.0]
 

@@ -8,12 +8,12 @@
 # placement blockages of their own.
 cut_rows -halo_width_x 0.96 -halo_width_y 3.78
 
-# The edge bands, as high as the partitions' own (five rows), carry the
+# The edge bands, as high as the partitions' own (eight rows), carry the
 # supply rails and hold no row.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set band  [expr {round(5 * 3.78 * $units)}]
+set band  [expr {round(8 * 3.78 * $units)}]
 
 set removed 0
 foreach row [$block getRows] {
