@@ -95,6 +95,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # -0.147 ns there.
 export SETUP_SLACK_MARGIN = 0.25
 
+# For the same reason two nets whose load the flow put just under the
+# library's 300 fF limit read 324 fF at sign-off.
+export CAP_MARGIN = 15
+
 # The repair on global routes filled the channel between u_part0 and u_part1
 # with repeaters and global routing then failed there (GRT-0232, over 300%
 # of the tracks); timing is repaired after the clock tree and again on the

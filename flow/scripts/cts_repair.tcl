@@ -16,6 +16,23 @@ set block [ord::get_db_block]
 # are mostly full, so this is often a net one level up, which clocks the
 # SRAM a buffer earlier than the registers that take its read data and
 # gives the read path that time.
+#
+# A context bank reads in 5.3 ns and has time to spare on that path, while
+# its address and data inputs come from logic across the top region. Two
+# banks joined a net seven levels above the leaves and their address inputs
+# missed setup by up to 0.19 ns at sign-off, so a context bank joins only a
+# net that also clocks registers.
+set leaf_only_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![llength [scan_pass_input [$iterm getInst]]] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc tree_nets {root} {
   set nets {}
   set queue [list [list $root 0]]
@@ -54,7 +71,9 @@ foreach entry $::macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
   set best_distance 1e18
+  set leaf_only [expr {[[[$iterm getInst] getMaster] getName] in $leaf_only_masters}]
   foreach net [tree_nets $root] {
+    if {$leaf_only && ![clocks_registers $net]} continue
     set location [net_driver_location $net]
     if {![llength $location]} continue
     lassign $location x y
