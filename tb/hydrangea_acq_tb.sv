@@ -2052,7 +2052,7 @@ module hydrangea_acq_tb;
     logic [2:0]        states[CHANNELS];
     longint            restart_edge;
 
-    watchdog_edges = 130000;
+    watchdog_edges = 190000;
     config_value            = frames_config();
     config_value.passes     = 4'd2;
     config_value.cma_passes = 4'd1;
@@ -2121,6 +2121,79 @@ module hydrangea_acq_tb;
     block_after[20] = restart_edge - 2 * VISIT_MIN - CAPTURE_MIN - 2000;
     commit_config(config_value, 1'b1);
     wait_frames(2, 3 * VISIT_MIN, "a frame once THRESHOLD is raised");
+
+    set_unlocked(32'h0);
+    wait_quiet(16000, counts);
+    threshold_boundary(32'h0C00_0000);
+  endtask
+
+  // ==========================================================================
+  // THRESHOLD at the metric of a silent channel
+  // ==========================================================================
+  // A silent channel gives the same metric on every block, so the reference
+  // predicts it before the block is taken.
+  function automatic logic [15:0] silent_metric(engine_config_t config_value);
+    int           samples_i[512];
+    int           samples_q[512];
+    lane_record_t record;
+    bit           done;
+    for (int n = 0; n < 512; n++) begin
+      samples_i[n] = 0;
+      samples_q[n] = 0;
+    end
+    record = fresh_record();
+    done   = visit(config_value, samples_i, samples_q, 32'd0, record);
+    return record.last_metric;
+  endfunction
+
+  // Two channels take both lanes of u_part1. A sweep whose best metric
+  // equals THRESHOLD restarts, and one a step below it sends its frame.
+  task automatic threshold_boundary(logic [31:0] mask);
+    engine_config_t config_value;
+    logic [31:0]    counts[LANES];
+    logic [31:0]    later[LANES];
+    logic [2:0]     states[CHANNELS];
+    logic [15:0]    metric;
+    int             frames_before;
+    bit             judged;
+
+    // This radius leaves the pass total 4 above a multiple of 4096, so that
+    // a total short by 5 or more lowers the metric.
+    config_value           = frames_config();
+    config_value.mma_r2    = 20'd60050;
+    metric                 = silent_metric(config_value);
+    config_value.threshold = metric;
+    note($sformatf("silent channels give metric %0d", metric));
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) stream_level[c] = 0.0;
+    commit_config(config_value, 1'b1);
+    expect_configs(config_value, "THRESHOLD at the metric");
+    min_visits    = 1;
+    chain_window  = 0;
+    frames_before = frames_total;
+    read_symcounts(counts);
+    set_unlocked(mask);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) block_after[c] = edge_count;
+
+    // every sweep of both lanes is judged against THRESHOLD = metric
+    judged = 1'b0;
+    while (!judged && edge_count < watchdog_edges - 3 * VISIT_MIN) begin
+      wait_cycles(1000);
+      read_symcounts(later);
+      judged = (later[2] - counts[2] >= SYMBOLS) && (later[3] - counts[3] >= SYMBOLS);
+    end
+    check(judged, "both lanes of u_part1 train a silent channel");
+    wait_cycles(1000);
+    check(frames_total == frames_before, "no frame from a sweep whose best metric equals THRESHOLD");
+    read_states(states);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c]) check(states[c] === 3'd2 || states[c] === 3'd3, $sformatf("channel %0d keeps sweeping (%0d)", c, states[c]));
+    end
+
+    config_value.threshold = metric + 16'd1;
+    expect_configs(config_value, "THRESHOLD above the metric");
+    allow_frames(mask, 1);
+    commit_config(config_value, 1'b1);
+    wait_more_frames(count_bits(mask), 3 * VISIT_MIN, "frames once the metric is below THRESHOLD");
   endtask
 
   // ==========================================================================
@@ -2261,6 +2334,7 @@ module hydrangea_acq_tb;
     read_symcounts(later);
     check(symbol_sum(later) > symbol_sum(counts), "lanes keep training after the configuration change");
   endtask
+
 
   // ==========================================================================
   // Main
