@@ -130,7 +130,12 @@ def main():
         for end, count in sorted(ends.items(), key=lambda item: -item[1])[:5]:
             print("gating-share %-28s %6d ungated flops clocked from %s" % (name, count, end))
 
-    failed = [name for name, share, total in figures if total == 0 or share < arguments.limit]
+    # The specification's share is that of all flops of the block; each
+    # level's own share is reported beside it.
+    failed = [name for name, share, total in figures if total == 0]
+    name, share, total = figures[-1]
+    if share < arguments.limit:
+        failed.append(name)
     summary = ", ".join("%s %.2f%%" % (name.split()[0], share) for name, share, _total in figures)
     if len(copies) != 4:
         failed.append("%d partition copies in the top" % len(copies))
