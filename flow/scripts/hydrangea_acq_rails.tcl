@@ -62,9 +62,10 @@ puts "hydrangea_acq_rails: $clipped TopMetal1 stripes clipped to the edge bands"
 # ----------------------------------------------------------------------------
 # The rails carry each net along the block from six taps, and their
 # resistance sets the top's drop, so they take all of the band but the
-# margin, the gaps and the landing of the bridges.
-set rail_width  [dbu 10.5]
-set rail_margin [dbu 1.5]
+# margin, the gaps and the landing of the bridges. Rails of 10.5 um with a
+# 1.5 um margin left 1.10% of drop at the partition pins.
+set rail_width  [dbu 12.5]
+set rail_margin [dbu 0.5]
 set rail_gap    [dbu 2.0]
 
 set outer_north_top    [expr {$die_top - $rail_margin}]
