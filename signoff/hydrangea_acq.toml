@@ -46,10 +46,15 @@ report = "build/signoff/acq_partition/report.json"
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "chains are stitched after global placement; the RTL ties scan outputs low"
+reason = "chains are stitched after global placement, through the top's segments into the partitions' scan inputs, which the partitions take only with scan_en at 1; the RTL ties scan outputs low and feeds the partitions from the ports"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every register is a 32-bit word, so the slave decodes haddr[11:2]; SEQ and NONSEQ transfers are taken alike"
 
 [[allow]]
 what   = "latch"
@@ -76,3 +81,36 @@ name       = "*"
 modes      = ["shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the engine reset is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.cfg_req_q", "u_ahb_regs.status_req_q", "u_config_cdc.ack_q", "u_status_cdc.ack_q",
+          "u_config_cdc.pull_q", "u_reset_sync.stage2"]
+reason = "requests and acknowledges of the four-phase configuration and status handshakes, the clk side's request for a full configuration transfer, and the engine's reset seen by the AHB slave, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.copy_*"]
+reason = "the committed configuration copy holds still during a transfer, and the clk side loads it only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_cdc.snapshot_*"]
+reason = "the status snapshot holds still until the handshake ends, and the AHB slave loads it only on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+to     = ["u_part0.scan_in"]
+reason = "the hclk lockup latches end the top's hclk segments in front of u_part0's scan inputs; the partition's flops take them only with scan_en at 1, in shift mode, where both clocks come from one tester timing in phase"
