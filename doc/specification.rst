@@ -593,9 +593,9 @@ level.
 ========== ====================================================================
 Level      Grid
 ========== ====================================================================
-top        a TopMetal1 rail pair in each 8-row edge band, 12.5 um wide, VDD
+top        a TopMetal1 rail pair in each 8-row edge band, 10.5 um wide, VDD
            outside on the north edge and VSS outside on the south edge; each
-           tap is 20 x 12.5 um over its rail; Metal5 bridges take each
+           tap is 20 x 10.5 um over its rail; Metal5 bridges take each
            partition stripe end across the other net's rail; TopMetal1
            stripes over the top region and a Metal4 pair in the west strip
            and each channel join the Metal1 rails

@@ -62,10 +62,12 @@ puts "hydrangea_acq_rails: $clipped TopMetal1 stripes clipped to the edge bands"
 # ----------------------------------------------------------------------------
 # The rails carry each net along the block from six taps, and their
 # resistance sets the top's drop, so they take all of the band but the
-# margin, the gaps and the landing of the bridges. Rails of 10.5 um with a
-# 1.5 um margin left 1.10% of drop at the partition pins.
-set rail_width  [dbu 12.5]
-set rail_margin [dbu 0.5]
+# margin, the gaps and the landing of the bridges. Rails of 12.5 um with a
+# 0.5 um margin left the bridges 0.74 um at the stripe ends, too little for
+# their vias to TopMetal1: 128 were not placed, and the drop at the
+# partition pins rose from 1.10% to 2.09%.
+set rail_width  [dbu 10.5]
+set rail_margin [dbu 1.5]
 set rail_gap    [dbu 2.0]
 
 set outer_north_top    [expr {$die_top - $rail_margin}]
