@@ -2345,12 +2345,19 @@ module hydrangea_acq_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     initialize(seed);
 
-    // The resets fall just after time 0. A clear acts on its level in
-    // silicon but on its falling edge in simulation, so every flop is then
-    // cleared before the first clock edge, whatever its power-up value.
-    #0.001;
-    rst_n   = 1'b0;
-    hresetn = 1'b0;
+    // The resets fall before the first clock edge, with test_mode high for
+    // a moment so that the reset synchronizers' bypasses carry the fall
+    // too. A clear acts on its level in silicon but on its falling edge in
+    // simulation, and a synchronizer that powers up at 0 would otherwise
+    // give the registers behind it no edge: a gate-level run from a random
+    // start then left a partition register at its power-up value until
+    // the first clock edge.
+    test_mode = 1'b1;
+    #0.5;
+    rst_n     = 1'b0;
+    hresetn   = 1'b0;
+    #0.5;
+    test_mode = 1'b0;
 
     check_lane_vectors();
 
