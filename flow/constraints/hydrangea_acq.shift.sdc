@@ -72,17 +72,3 @@ set_input_delay  {*}$hclk_reference -max [expr {0.50 * $shift_period}] $hclk_inp
 set_input_delay  {*}$hclk_reference -min 0.0                            $hclk_inputs
 set_output_delay {*}$hclk_reference -max [expr {0.50 * $shift_period}] $hclk_outputs
 set_output_delay {*}$hclk_reference -min 0.0                            $hclk_outputs
-
-# ----------------------------------------------------------------------------
-# Functional data between clk and hclk
-# ----------------------------------------------------------------------------
-# While the chains shift, scan_en selects the scan input of every scan flop,
-# so no flop takes its D pin, and the handshake paths between the clk and
-# hclk registers carry nothing. Their hold is cut to the D pins alone; the
-# chain hops between the two trees end on scan inputs, lockup latches and
-# partition pins, and keep their checks.
-set data_pins [get_pins */D]
-# Hold on functional data from hclk to clk registers: D is not taken in shift mode.
-set_false_path -hold -from [get_clocks hclk] -through $data_pins -to [get_clocks clk]
-# Hold on functional data from clk to hclk registers: D is not taken in shift mode.
-set_false_path -hold -from [get_clocks clk] -through $data_pins -to [get_clocks hclk]
