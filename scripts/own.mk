@@ -333,8 +333,8 @@ scan-flush-top: $(OWN)/cells.v
 # ----------------------------------------------------------------------------
 # The floorplan check holds utilization and channels; this one holds the
 # outline and the partition's size to the specification's table.
-OWN_OUTLINE_UM   := 5812.80 1224.72
-OWN_PARTITION_UM := 1132.80 1224.72
+OWN_OUTLINE_UM   := 5443.20 1360.80
+OWN_PARTITION_UM := 1034.40 1360.80
 
 floorplan-figures:
 	mkdir -p $(OWN)/floorplan
