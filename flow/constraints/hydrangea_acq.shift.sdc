@@ -72,3 +72,18 @@ set_input_delay  {*}$hclk_reference -max [expr {0.50 * $shift_period}] $hclk_inp
 set_input_delay  {*}$hclk_reference -min 0.0                            $hclk_inputs
 set_output_delay {*}$hclk_reference -max [expr {0.50 * $shift_period}] $hclk_outputs
 set_output_delay {*}$hclk_reference -min 0.0                            $hclk_outputs
+
+# ----------------------------------------------------------------------------
+# Functional data between clk and hclk
+# ----------------------------------------------------------------------------
+# While the chains shift, scan_en selects every scan flop's scan input, so no
+# flop takes its D pin, and the functional paths between the clk and hclk
+# registers carry nothing. Their hold is cut at the flops' D pins; the chain
+# hops between the two trees end on scan inputs, lockup latches and partition
+# pins, and keep their checks.
+set clk_data_pins  [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set hclk_data_pins [get_pins -of_objects [all_registers -clock hclk -edge_triggered] -filter "lib_pin_name == D"]
+# Hold from hclk into the D pins of clk flops, which shift mode does not take.
+set_false_path -hold -from [get_clocks hclk] -to $clk_data_pins
+# Hold from clk into the D pins of hclk flops, which shift mode does not take.
+set_false_path -hold -from [get_clocks clk] -to $hclk_data_pins
