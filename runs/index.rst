@@ -27,6 +27,8 @@ first placement, partition   9efe4c0 placement     +0.601    0.000     -0.134   
 first placement, top         9efe4c0 placement     +1.218    0.000     -0.145    n/a      n/a   489,935
 first routing, partition     d7c9140 routing       +0.401    0.000     +0.086    2        0     556,839
 first routing, top           d7c9140 routing       -0.460    -0.460    +0.055    330      0     626,899
+partition at RTL freeze      cfba88d routing       +0.396    0.000     +0.083    3        0     555,941
+top at RTL freeze            9727641 routing       +0.113    0.000     +0.066    1,282    0     599,735
 ============================ ======= ============= ========= ========= ========= ======== ===== ============
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
@@ -42,3 +44,8 @@ repaired and is listed only for reference.
 * first_placement: both levels placed on the designed floorplan.
 * first_routing: scan, clock trees and routing of both levels, and the
   top's global-route fixes.
+* rtl_freeze: gated synthesis at the top, the 4-to-1 outline, the supply
+  bands and grids of both levels, and the whole sign-off runs.
+
+The sign-off command's figures of each whole run with ``--record`` stand in
+``signoff.csv``.
