@@ -65,7 +65,7 @@ that the specification now carries and the test or run that covers it.
      - The convergence check could read a record before the lane's last stores
        were written.
      - serious
-     - The end of a visit travels on ctx_ behind the stores and is reported
+     - The end of a visit travels on ``ctx_`` behind the stores and is reported
        only once they are written.
      - bench run frames (every frame against the reference); two lanes of one partition ending in the same cycle cannot be arranged from the ports and is not covered
    * - DR-07
@@ -138,7 +138,7 @@ that the specification now carries and the test or run that covers it.
    * - DR-18
      - Corridor traffic over u_part1 and u_part2 is 74 to 81% of the tracks.
      - minor
-     - Counted by strip; ctx_ data narrows to 32 bits if over 70%.
+     - Counted by strip; ``ctx_`` data narrows to 32 bits if over 70%.
      - the top's global-route congestion by strip
    * - DR-19
      - Inner-edge pins cannot use Metal4, which runs vertically.

@@ -179,7 +179,7 @@ COMMIT while a transfer is in flight  the commit is held and copies the working 
 COMMIT and rst_n together             the engine takes either the previous or the new
                                       committed set whole, never a mixture
 two lanes of one partition request    the partition arbiter grants round-robin; each lane's
-on ctx_ in one cycle                  requests stay in order
+on ``ctx_`` in one cycle                  requests stay in order
 four partitions and acq_converge on   round-robin per bank; each requester's order is kept
 one bank
 two lanes holding one channel         the context lock orders them: the second TRAIN is issued

@@ -25,15 +25,15 @@ multiply-accumulate.
 
 The following table lists the two levels.
 
-======== ============== ========= ==================================================
-Level    Module         Instances Content
-======== ============== ========= ==================================================
-top      hydrangea_acq  1         capture, scheduler, context banks, convergence
-                                  check, AHB-Lite slave, reset synchronizers
-partition acq_partition u_part0   L lanes, capture write path, context port
-                        to        arbiter, root clock gate, partition reset
-                        u_part3
-======== ============== ========= ==================================================
+========= ============== ========= ==================================================
+Level     Module         Instances Content
+========= ============== ========= ==================================================
+top       hydrangea_acq  1         capture, scheduler, context banks, convergence
+                                   check, AHB-Lite slave, reset synchronizers
+partition acq_partition  u_part0   L lanes, capture write path, context port
+                         to        arbiter, root clock gate, partition reset
+                         u_part3
+========= ============== ========= ==================================================
 
 2. Clocks, resets and modes
 ===========================
@@ -59,12 +59,12 @@ cycles on average.
 
 Two modes are timed.
 
-===== ===================== ========== ======== ==================================
+===== ===================== ========== ========= ==================================
 Mode  Clock periods         scan_en    test_mode Timed paths
-===== ===================== ========== ======== ==================================
-func  clk 7.773, hclk 10.0  0          0        all functional paths
-shift both 40.0, in phase   1          1        scan chains only
-===== ===================== ========== ======== ==================================
+===== ===================== ========== ========= ==================================
+func  clk 7.773, hclk 10.0  0          0         all functional paths
+shift both 40.0, in phase   1          1         scan chains only
+===== ===================== ========== ========= ==================================
 
 Setup uncertainty is 3% of each period (0.233, 0.300 and 1.200 ns) and hold
 uncertainty 0.05 ns. Derates are 5% early and late on cells and nets at every
@@ -257,7 +257,7 @@ A visit of a channel to a lane loads the configuration words and the channel's
 record (or initializes the record if cmd_fresh is 1), trains one pass of 249
 symbols over the block at the channel's current bin, updates the record, stores
 it, and sends an end-of-visit request behind the stores. Loads, stores and the
-end request travel in order on the partition's ctx_ port.
+end request travel in order on the partition's ``ctx_`` port.
 
 A fresh record holds tap 8 = (4096, 0) and every other tap 0, in both the
 current and the best tap set, bin 0, pass 0 and best metric 0xFFFF.
@@ -405,7 +405,7 @@ always 0, since blocks start only on even samples.
 6.2 Context port
 ----------------
 
-Each partition has one ctx_ port. A request carries an operation (READ, WRITE
+Each partition has one ``ctx_`` port. A request carries an operation (READ, WRITE
 or END), the lane, an 11-bit address and 64-bit write data. Address bit 10
 selects the configuration region (word in bits [4:0]); otherwise bits [9:5]
 are the channel and [4:0] the word. acq_context handles each partition's
@@ -486,12 +486,12 @@ Every SRAM is a kit macro behind a wrapper, with A_DLY tied high, the BIST
 inputs tied inactive, the write mask all ones and A_MEN low whenever the
 memory is idle.
 
-================ ============================== ===== ==============================
-Use              Macro                          Count Place
-================ ============================== ===== ==============================
-lane buffers     RM_IHPSG13_1P_512x32_c2_bm_bist 16   2 per lane, in the partitions
-context banks    RM_IHPSG13_1P_256x64_c2_bm_bist 4    top region
-================ ============================== ===== ==============================
+================ =============================== ===== ==============================
+Use              Macro                           Count Place
+================ =============================== ===== ==============================
+lane buffers     RM_IHPSG13_1P_512x32_c2_bm_bist 16    2 per lane, in the partitions
+context banks    RM_IHPSG13_1P_256x64_c2_bm_bist 4     top region
+================ =============================== ===== ==============================
 
 A lane-buffer word holds one sample as {12'b0, q[9:0], i[9:0]}. The two buffers
 of a lane are used ping-pong: one is captured while the other is trained. The

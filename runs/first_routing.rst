@@ -73,7 +73,7 @@ The corridors over the partitions carry fewer signals than planned. At global
 route the nets that cross the middle of each partition on Metal5 use 214 of
 414 free tracks over u_part1's south strip (52%), 161 of 404 over its north
 strip (40%), 137 and 136 over u_part2's strips and 104 and 11 over u_part0's.
-No strip passes 70%, so ctx_ data keeps its 64 bits.
+No strip passes 70%, so ``ctx_`` data keeps its 64 bits.
 
 3. Failed or unchecked
 ======================

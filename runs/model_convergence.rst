@@ -55,7 +55,7 @@ record::
 The steps were raised to MU_CMA = 11 and MU_MMA = 12. The default THRESHOLD
 of 2048 cannot be reached by a 256-QAM signal, because the metric of a
 noiseless constellation at the scale that CMA_R2 and MMA_R2 set is already
-4357 (the mean of |pi - R2m| + |pq - R2m| over the 256 points, times 249,
+4357 (the mean of ``|pi - R2m|`` + ``|pq - R2m|`` over the 256 points, times 249,
 over 4096). THRESHOLD was set to 4200, below every wrong-bin pass of these
 runs (the lowest was 4550, seed 6).
 
