@@ -146,10 +146,11 @@ and the partition rerouted at +0.404 ns.
 3. Sign-off runs
 ================
 
-The sign-off command ran whole at both levels, in modes func and shift, on
-the layouts of commit 9727641 (the partition's identical to that of commit
-cfba88d). Its lines for the checks that did not pass are below; every other
-check passed.
+The sign-off command ran whole at the partition and, at the top, through
+every check but DRC, whose decks were still running after 67 minutes when the
+session ended, in modes func and shift, on the layouts of commit 9727641
+(the partition's identical to that of commit cfba88d). Its lines for the
+checks that did not pass are below; every other check that ran passed.
 
 Partition, SIGNOFF OPEN::
 
@@ -178,6 +179,9 @@ takes the partition as clean only once the partition's run says PASS.
 
 4. Failed or unchecked
 ======================
+
+The top's DRC was not judged. The project's own checks ran on the final
+layouts with the final bench; the top's IR check misses (1.099%).
 
 The IR figures of section 2 for the top are estimates on grids rebuilt on a
 routed database, with the top's own cells drawing power in proportion to
