@@ -25,6 +25,16 @@ name = "shift"
 sdc  = ["flow/constraints/hydrangea_acq.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core and took the top's deck past an hour
+# on 7.4 mm2; a release leaves them out at this size, and so do these runs.
+# The partition runs them.
+
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
