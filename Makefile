@@ -30,6 +30,12 @@ SRAM_CORNER_typ  := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 CELL_SLOW_LIB   := $(CELL_LIB_slow)
 
+# Capacitance of each corner's extraction against the kit's nominal rules:
+# maximum RC at the slow corner, minimum at the fast one
+CAP_SCALE_slow := 1.12
+CAP_SCALE_typ  := 1.0
+CAP_SCALE_fast := 0.88
+
 LANE_SRAM    := RM_IHPSG13_1P_512x32_c2_bm_bist
 CONTEXT_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LIB      = $(SRAM_DIR)/lib/$(1)_$(SRAM_CORNER_$(2)).lib
@@ -58,7 +64,7 @@ include scripts/own.mk
 
 # Scripts of the layout itself; those that only read a layout are left out.
 READ_ONLY_SCRIPTS := save_picture.tcl write_views.tcl check_floorplan.tcl check_route.tcl \
-                     write_scan_chains.tcl
+                     write_scan_chains.tcl corner_spef.tcl
 # A level's own scripts are named after it and touch no other level.
 FLOW_SCRIPTS := $(filter-out $(addprefix flow/scripts/,$(READ_ONLY_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
 PARTITION_SCRIPTS := $(filter-out flow/scripts/$(TOP)_%,$(FLOW_SCRIPTS))
@@ -162,16 +168,16 @@ define views
 	$(foreach corner,$(CORNERS),\
 	  VIEW_CORNER=$(corner) VIEW_ODB=$(BUILD)/$(1)/final.odb VIEW_OUT=$(BUILD)/$(1)/views \
 	  VIEW_SPEF=$(BUILD)/$(1)/spef VIEW_SDC=$(BUILD)/$(1)/views/views.sdc VIEW_RULES=$(EXTRACTION) \
-	  VIEW_CORRIDORS=$(3) VIEW_LIBS_$(shell echo $(corner) | tr a-z A-Z)='$(call $(2),$(corner))' \
+	  VIEW_CORRIDORS=$(3) VIEW_CAP_SCALE=$(CAP_SCALE_$(corner)) VIEW_LIBS_$(shell echo $(corner) | tr a-z A-Z)='$(call $(2),$(corner))' \
 	  $(call layout_script,flow/scripts/write_views.tcl,$(BUILD)/$(1)/views/$(corner).log);)
 endef
 
 $(PARTITION_VIEWS)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/final.def flow/scripts/write_views.tcl \
-                                     flow/constraints/$(PARTITION).func.sdc
+                                     flow/scripts/corner_spef.tcl flow/constraints/$(PARTITION).func.sdc
 	$(call views,$(PARTITION),PARTITION_LIBS,1)
 
 $(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/final.def flow/scripts/write_views.tcl \
-                         flow/constraints/$(TOP).func.sdc
+                         flow/scripts/corner_spef.tcl flow/constraints/$(TOP).func.sdc
 	$(call views,$(TOP),TOP_LIBS,0)
 
 # ----------------------------------------------------------------------------

@@ -4,8 +4,9 @@
 # ============================================================================
 
 # One corner a session, so that a fast view does not take the slow corner's
-# clock-to-output. The kit's flow gives one set of extraction rules, so the
-# parasitics of the three corners come from the same rules.
+# clock-to-output. The kit's flow gives one set of extraction rules, and
+# each corner's parasitics scale its capacitance.
+source [file join [file dirname [info script]] corner_spef.tcl]
 set corner $::env(VIEW_CORNER)
 
 foreach lib $::env(VIEW_LIBS_[string toupper $corner]) {
@@ -21,7 +22,9 @@ set name  [$block getName]
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
 file mkdir $::env(VIEW_SPEF)
-write_spef $::env(VIEW_SPEF)/$corner.spef
+write_spef $::env(VIEW_SPEF)/$corner.nominal.spef
+write_corner_spef $::env(VIEW_SPEF)/$corner.nominal.spef $::env(VIEW_CAP_SCALE) $::env(VIEW_SPEF)/$corner.spef
+file delete $::env(VIEW_SPEF)/$corner.nominal.spef
 read_spef $::env(VIEW_SPEF)/$corner.spef
 
 # ----------------------------------------------------------------------------
