@@ -64,7 +64,7 @@ include scripts/own.mk
 
 # Scripts of the layout itself; those that only read a layout are left out.
 READ_ONLY_SCRIPTS := save_picture.tcl write_views.tcl check_floorplan.tcl check_route.tcl \
-                     write_scan_chains.tcl corner_spef.tcl
+                     write_scan_chains.tcl corner_spef.tcl eco_timing.tcl
 # A level's own scripts are named after it and touch no other level.
 FLOW_SCRIPTS := $(filter-out $(addprefix flow/scripts/,$(READ_ONLY_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
 PARTITION_SCRIPTS := $(filter-out flow/scripts/$(TOP)_%,$(FLOW_SCRIPTS))
@@ -129,14 +129,42 @@ define place
 	cp $(call RESULTS,$(1))/3_place.v $(BUILD)/$(1)/placed.v
 endef
 
-# $(call route,LEVEL,GDS_FILES)
+# $(call route,LEVEL,GDS_FILES,ECO_LIBS)
+# With ECO_LIBS, the routed level goes through the sizing ECO at corner
+# parasitics. Its DEF is written beside the flow's, whose technology file
+# finds the LEFs from there.
 define route
 	$(call layout,$(1),cts route $(call FLOW_REPORT,$(1)) $(call FLOW_LYT,$(1)),route.log)
-	for kind in def v odb; do cp $(call RESULTS,$(1))/6_final.$$kind $(BUILD)/$(1)/final.$$kind; done
+	$(if $(3),$(call eco,$(1),$(3)),\
+	  for kind in def v odb; do cp $(call RESULTS,$(1))/6_final.$$kind $(BUILD)/$(1)/final.$$kind; done)
 	klayout -b -r flow/scripts/merge_gds.py -rd tech=$(call FLOW_LYT,$(1)) -rd top=$(1) \
-	  -rd def_file=$(call RESULTS,$(1))/6_final.def -rd gds_files='$(2)' -rd out=$(BUILD)/$(1)/final.gds \
-	  2>&1 | tee $(BUILD)/$(1)/merge.log
+	  -rd def_file=$(call RESULTS,$(1))/$(if $(3),7_eco,6_final).def -rd gds_files='$(2)' \
+	  -rd out=$(BUILD)/$(1)/final.gds 2>&1 | tee $(BUILD)/$(1)/merge.log
 endef
+
+# $(call eco,LEVEL,LIBS)
+define eco
+	rm -rf $(BUILD)/$(1)/eco
+	mkdir -p $(BUILD)/$(1)/eco
+	ECO_LEVEL=$(1) ECO_ODB=$(call RESULTS,$(1))/6_final.odb ECO_OUT=$(BUILD)/$(1)/eco \
+	ECO_RESULT=$(call RESULTS,$(1))/7_eco ECO_SDC=flow/constraints/$(1).func.sdc ECO_RULES=$(EXTRACTION) \
+	ECO_CAP_SLOW=$(CAP_SCALE_slow) ECO_CAP_FAST=$(CAP_SCALE_fast) \
+	ECO_LIBS_SLOW='$(call $(2),slow)' ECO_LIBS_FAST='$(call $(2),fast)' \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_ROUNDS=$(ECO_ROUNDS) ECO_LAYERS=$(ECO_LAYERS) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	ECO_ROUTE_ARGS='$(ROUTER_ARGS)' \
+	  $(call layout_script,flow/scripts/eco_timing.tcl,$(BUILD)/$(1)/eco.log)
+	for kind in def v odb; do cp $(call RESULTS,$(1))/7_eco.$$kind $(BUILD)/$(1)/final.$$kind; done
+endef
+
+# ECO targets: slack kept in hand at the slow corner, and shares of the
+# capacitance and slew limits
+ECO_SETUP_MARGIN := 0.05
+ECO_CAP_MARGIN   := 10
+ECO_SLEW_MARGIN  := 5
+ECO_ROUNDS       := 4
+ECO_LAYERS       := Metal2-TopMetal1
+ECO_FILL_CELLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 $(BUILD)/$(PARTITION)/placed.def: $(BUILD)/$(PARTITION)/synth.v flow/$(PARTITION)/config.mk \
                                   flow/constraints/$(PARTITION).func.sdc $(PARTITION_SCRIPTS)
@@ -149,8 +177,9 @@ $(BUILD)/$(TOP)/placed.def: $(BUILD)/$(TOP)/synth.v $(PARTITION_VIEWS)/$(PARTITI
                             flow/$(TOP)/config.mk flow/constraints/$(TOP).func.sdc $(TOP_SCRIPTS)
 	$(call place,$(TOP))
 
-$(BUILD)/$(TOP)/final.def: $(BUILD)/$(TOP)/placed.def $(BUILD)/$(PARTITION)/final.def flow/scripts/merge_gds.py
-	$(call route,$(TOP),$(CELL_GDS) $(call SRAM_GDS,$(CONTEXT_SRAM)) $(BUILD)/$(PARTITION)/final.gds)
+$(BUILD)/$(TOP)/final.def: $(BUILD)/$(TOP)/placed.def $(BUILD)/$(PARTITION)/final.def flow/scripts/merge_gds.py \
+                           flow/scripts/eco_timing.tcl flow/scripts/corner_spef.tcl
+	$(call route,$(TOP),$(CELL_GDS) $(call SRAM_GDS,$(CONTEXT_SRAM)) $(BUILD)/$(PARTITION)/final.gds,TOP_LIBS)
 
 # ----------------------------------------------------------------------------
 # Views
