@@ -152,19 +152,21 @@ define eco
 	ECO_LIBS_SLOW='$(call $(2),slow)' ECO_LIBS_FAST='$(call $(2),fast)' \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	ECO_ROUNDS=$(ECO_ROUNDS) ECO_LAYERS=$(ECO_LAYERS) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
 	ECO_ROUTE_ARGS='$(ROUTER_ARGS)' \
 	  $(call layout_script,flow/scripts/eco_timing.tcl,$(BUILD)/$(1)/eco.log)
 	for kind in def v odb; do cp $(call RESULTS,$(1))/7_eco.$$kind $(BUILD)/$(1)/final.$$kind; done
 endef
 
-# ECO targets: slack kept in hand at the slow corner, and shares of the
-# capacitance and slew limits
+# ECO targets: slack kept in hand at the slow corner, shares of the
+# capacitance and slew limits, and the buffer put back at an input
 ECO_SETUP_MARGIN := 0.05
 ECO_CAP_MARGIN   := 10
 ECO_SLEW_MARGIN  := 5
 ECO_ROUNDS       := 4
 ECO_LAYERS       := Metal2-TopMetal1
 ECO_FILL_CELLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+ECO_PORT_BUFFER  := sg13g2_buf_2
 
 $(BUILD)/$(PARTITION)/placed.def: $(BUILD)/$(PARTITION)/synth.v flow/$(PARTITION)/config.mk \
                                   flow/constraints/$(PARTITION).func.sdc $(PARTITION_SCRIPTS)

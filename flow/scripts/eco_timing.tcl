@@ -44,6 +44,35 @@ proc corner_parasitics {tag} {
   }
 }
 
+# Every input that switches reaches the logic through buffers, inverters or
+# delay cells alone. Setup repair may take such a buffer out where it lies on
+# a late path.
+proc unbuffered_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set logic 0
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$master getType] ne "CORE_ANTENNACELL" && ![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
 proc limit_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -61,7 +90,7 @@ corner_parasitics before
 lassign [timing_summary before] setup_before hold_before
 report_checks -path_delay max -scene slow -group_path_count 5 > $out/setup_before.rpt
 report_check_types -max_capacitance -max_slew -violators -scene slow > $out/limits_before.rpt
-puts "eco_timing: before leaves [limit_violations] slew and capacitance violations"
+puts "eco_timing: before leaves [limit_violations] slew and capacitance violations and [llength [unbuffered_inputs]] unbuffered inputs"
 
 # ----------------------------------------------------------------------------
 # Rounds of repair
@@ -85,7 +114,7 @@ remove_fillers
 set round 0
 while {$round < $::env(ECO_ROUNDS)} {
   set setup [worst_slack -max -scene slow]
-  if {$setup >= $margin && [limit_violations] == 0} break
+  if {$setup >= $margin && [limit_violations] == 0 && ![llength [unbuffered_inputs]]} break
   incr round
 
   set placed {}
@@ -94,6 +123,13 @@ while {$round < $::env(ECO_ROUNDS)} {
   }
 
   global_route -start_incremental
+  foreach bterm [unbuffered_inputs] {
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    puts "eco_timing: buffer at input [$bterm getName]"
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(ECO_PORT_BUFFER) -location $location \
+      -buffer_name port_buffer -net_name port_net
+  }
   repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $margin -sequence size
   detailed_placement
@@ -129,7 +165,7 @@ while {$round < $::env(ECO_ROUNDS)} {
 
   corner_parasitics round$round
   timing_summary "round $round"
-  puts "eco_timing: round $round leaves [limit_violations] slew and capacitance violations"
+  puts "eco_timing: round $round leaves [limit_violations] slew and capacitance violations and [llength [unbuffered_inputs]] unbuffered inputs"
 }
 
 # ----------------------------------------------------------------------------
