@@ -36,6 +36,17 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+
+# The top's ports hide sts_ready, sts_quiet and the context port, so a second
+# bench drives the partition alone with a model of acq_context.
+[[extra_bench]]
+top      = "acq_partition_tb"
+files    = ["tb/acq_reference_pkg.sv", "tb/acq_partition_tb.sv"]
+plusargs = ["+test=visit", "+test=sweep"]
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
