@@ -91,7 +91,7 @@ own_spef = $(if $(filter final,$(2)),$(OWN_FLOW)/$(1)/spef/$(3).spef)
 OWN_SDC_TOP       := flow/constraints/hydrangea_acq.func.sdc
 OWN_SDC_PARTITION := flow/constraints/acq_partition.func.sdc
 
-OWN_CHECKS := power-ratios gating-share ir-drop flat-timing reset-x scan-flush floorplan-figures
+OWN_CHECKS := power-ratios gating-share ir-drop flat-timing reset-x scan-flush floorplan-figures layout-grid
 
 .PHONY: own-checks own-negative $(OWN_CHECKS) reset-x-rtl reset-x-netlist scan-flush-partition \
         scan-flush-top
@@ -345,13 +345,32 @@ floorplan-figures:
 	grep -h "^floorplan-figures\|^PASS" $(OWN)/floorplan/figures.log
 
 # ----------------------------------------------------------------------------
+# Drawing grid of the merged GDS
+# ----------------------------------------------------------------------------
+# Sign-off's deck leaves the kit's SRAMs out at the partition and for the
+# top's banks, but reads the lane SRAMs' own layout inside the partitions at
+# the top, where it holds Metal1 pin shapes off the grid. This check holds
+# every other shape and placement of the top's GDS to the 5 nm grid.
+OWN_GRID_NM := 5
+
+# $(call own_layout_grid,GDS,LOG)
+own_layout_grid = klayout -b -r scripts/layout_grid.py -rd gds=$(1) -rd top=hydrangea_acq \
+                  -rd grid_nm=$(OWN_GRID_NM) -rd skip=RM_IHPSG13_ > $(2) 2>&1
+
+layout-grid:
+	mkdir -p $(OWN)/layout_grid
+	$(call own_layout_grid,$(OWN_FLOW)/hydrangea_acq/final.gds,$(OWN)/layout_grid/top.log) \
+	  || { grep -h "^FAIL\|Error" $(OWN)/layout_grid/top.log; exit 1; }
+	grep -h "^PASS" $(OWN)/layout_grid/top.log
+
+# ----------------------------------------------------------------------------
 # Negative tests
 # ----------------------------------------------------------------------------
 # Each check once on a bad input: it passes here only if the check fails
 # with a verdict of its own.
 OWN_NEGATIVE := $(OWN)/negative
 OWN_NEGATIVES := negative-power-ratios negative-gating-share negative-ir-drop negative-flat-timing \
-                 negative-reset-x negative-scan-flush negative-floorplan-figures
+                 negative-reset-x negative-scan-flush negative-floorplan-figures negative-layout-grid
 
 .PHONY: $(OWN_NEGATIVES)
 
@@ -419,5 +438,12 @@ negative-scan-flush: $(OWN)/cells.v
 negative-floorplan-figures:
 	$(call own_expect_fail,floorplan-figures,$(MAKE) --no-print-directory -f Makefile -f scripts/own.mk \
 	  floorplan-figures OWN_DEF_TOP=$(OWN_DEF_PARTITION) OWN_LEFS_TOP='$(OWN_LEFS_PARTITION)' OWN=$(OWN_NEGATIVE))
+
+# a Metal1 pin shape 2 nm off the grid in the top cell
+negative-layout-grid:
+	mkdir -p $(OWN_NEGATIVE)
+	klayout -b -r tests/own/layout_grid/off_grid.py -rd out=$(OWN_NEGATIVE)/off_grid.gds
+	$(call own_expect_fail,layout-grid,$(call own_layout_grid,$(OWN_NEGATIVE)/off_grid.gds,\
+	  $(OWN_NEGATIVE)/layout_grid.log) || { grep -h "^FAIL" $(OWN_NEGATIVE)/layout_grid.log; exit 1; })
 
 endif
