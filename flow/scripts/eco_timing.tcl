@@ -111,6 +111,41 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Detailed routing of the changed nets. Where the router leaves a violation,
+# the nets that it names lose their wires and are routed again.
+proc route_changed {} {
+  global out
+  set report $out/route_drc.rpt
+  detailed_route {*}$::env(ECO_ROUTE_ARGS) -output_drc $report
+  for {set pass 0} {$pass < 3 && [file exists $report]} {incr pass} {
+    set nets {}
+    set input [open $report]
+    foreach line [split [read $input] \n] {
+      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name] && $name ni $nets} {
+            lappend nets $name
+          }
+        }
+      }
+    }
+    close $input
+    if {![llength $nets]} {
+      return
+    }
+    puts "eco_timing: routing [llength $nets] nets again for router violations"
+    global_route -start_incremental
+    foreach name $nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$::env(ECO_ROUTE_ARGS) -output_drc $report
+  }
+}
+
 set round 0
 while {$round < $::env(ECO_ROUNDS)} {
   set setup [worst_slack -max -scene slow]
@@ -155,12 +190,12 @@ while {$round < $::env(ECO_ROUNDS)} {
     }
   }
   global_route -end_incremental
-  detailed_route {*}$::env(ECO_ROUTE_ARGS)
+  route_changed
 
   # longer routes can break the antenna ratios again
   for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
     repair_antennas
-    detailed_route {*}$::env(ECO_ROUTE_ARGS)
+    route_changed
   }
 
   corner_parasitics round$round
