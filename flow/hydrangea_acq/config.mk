@@ -82,6 +82,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 # builder and join the register tree afterwards, and timing is repaired once
 # the constraints have been read again on the built tree.
 export CTS_CLUSTER_SIZE       = 8
+export BANK_CLOCK_BUFFER      = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_macro_clocks.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl

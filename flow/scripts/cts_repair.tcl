@@ -66,6 +66,7 @@ proc net_driver_location {net} {
   return {}
 }
 
+set ::bank_clock_count 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -86,7 +87,24 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     error "cts_repair: no net of the tree of [$root getName] has room for [scan_plain [$iterm getInst]]"
   }
-  $iterm connect $best
+  # A context bank's pin lies up to 350 um from the nearest such driver.
+  # Hung on the leaf net, three banks gave its registers 0.24 ns of clock
+  # slew at the typical corner, so each bank takes a buffer beside the
+  # driver, which keeps the wire off the leaf net.
+  if {$leaf_only} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)] \
+      bank_clock_[incr ::bank_clock_count]]
+    set branch [odb::dbNet_create $block bank_clock_net_$::bank_clock_count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $branch
+    $iterm connect $branch
+    lassign [net_driver_location $best] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    $iterm connect $best
+  }
   puts [format "cts_repair: %s on %s, driver %.0f um away" [scan_plain [$iterm getInst]] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
