@@ -103,6 +103,25 @@ proc write_partition_abstract {block} {
     odb::dbObstruction_create $block $metal3 [$die xMin] $y $strip_right [$die yMax]
   }
   odb::dbObstruction_create $block [$tech findLayer Metal5] [$die xMin] $corridor_top [$die xMax] $corridor_bottom
+
+  # The router keeps only the minimum spacing from an obstruction, while
+  # beside Metal5 of 0.39 um or wider the rules want 0.24 um, not 0.21, over a
+  # parallel run of more than 1 um. The supply straps in the corridors are
+  # widened by the difference, which the top's wires otherwise missed by 20 nm.
+  set metal5 [$tech findLayer Metal5]
+  set widening [expr {round(0.03 * [$block getDbUnitsPerMicron])}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $metal5} continue
+        if {[$sbox yMin] >= $corridor_top && [$sbox yMax] <= $corridor_bottom} continue
+        odb::dbObstruction_create $block $metal5 \
+          [expr {max([$die xMin], [$sbox xMin] - $widening)}] [expr {max([$die yMin], [$sbox yMin] - $widening)}] \
+          [expr {min([$die xMax], [$sbox xMax] + $widening)}] [expr {min([$die yMax], [$sbox yMax] + $widening)}]
+      }
+    }
+  }
 }
 
 if {$corner eq "slow"} {
