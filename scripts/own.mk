@@ -91,7 +91,8 @@ own_spef = $(if $(filter final,$(2)),$(OWN_FLOW)/$(1)/spef/$(3).spef)
 OWN_SDC_TOP       := flow/constraints/hydrangea_acq.func.sdc
 OWN_SDC_PARTITION := flow/constraints/acq_partition.func.sdc
 
-OWN_CHECKS := power-ratios gating-share ir-drop flat-timing reset-x scan-flush floorplan-figures layout-grid
+OWN_CHECKS := power-ratios gating-share ir-drop flat-timing reset-x scan-flush floorplan-figures layout-grid \
+              layout-wells
 
 .PHONY: own-checks own-negative $(OWN_CHECKS) reset-x-rtl reset-x-netlist scan-flush-partition \
         scan-flush-top
@@ -347,10 +348,10 @@ floorplan-figures:
 # ----------------------------------------------------------------------------
 # Drawing grid of the merged GDS
 # ----------------------------------------------------------------------------
-# Sign-off's deck leaves the kit's SRAMs out at the partition and for the
-# top's banks, but reads the lane SRAMs' own layout inside the partitions at
-# the top, where it holds Metal1 pin shapes off the grid. This check holds
-# every other shape and placement of the top's GDS to the 5 nm grid.
+# Sign-off's deck takes the kit's SRAMs, and at the top the partition once
+# it has passed, as black boxes. The lane SRAMs' own layout holds Metal1 pin
+# shapes off the grid. This check holds every other shape and placement of
+# the top's whole GDS to the 5 nm grid.
 OWN_GRID_NM := 5
 
 # $(call own_layout_grid,GDS,LOG)
@@ -364,13 +365,36 @@ layout-grid:
 	grep -h "^PASS" $(OWN)/layout_grid/top.log
 
 # ----------------------------------------------------------------------------
+# Wells of the flat top GDS
+# ----------------------------------------------------------------------------
+# Once the partition has passed its own run, sign-off's deck takes it as a
+# black box at the top that keeps its NWell but not its taps, and reads the
+# wells of the partition's edge cells as another net than those of the
+# top's cells beside them. The kit's NWell and buried-layer rules run here on
+# the whole merged GDS, where the wells join their supply.
+OWN_DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+
+# $(call own_layout_wells,GDS,FOLDER)
+own_layout_wells = klayout -b -r $(OWN_DRC_DECK) -rd input=$(CURDIR)/$(1) -rd topcell=hydrangea_acq \
+                   -rd report=$(CURDIR)/$(2)/wells.lyrdb -rd tables='nwell nbulay' -rd run_mode=deep \
+                   -rd threads=$(OWN_THREADS) -rd no_feol=true -rd no_beol=true > $(2)/wells.log 2>&1 \
+                   && python3 scripts/drc_markers.py --report $(2)/wells.lyrdb --name layout-wells \
+                   --what "the NWell and nBuLay rules of $(1)"
+
+layout-wells:
+	mkdir -p $(OWN)/wells
+	rm -f $(OWN)/wells/wells.lyrdb
+	$(call own_layout_wells,$(OWN_FLOW)/hydrangea_acq/final.gds,$(OWN)/wells)
+
+# ----------------------------------------------------------------------------
 # Negative tests
 # ----------------------------------------------------------------------------
 # Each check once on a bad input: it passes here only if the check fails
 # with a verdict of its own.
 OWN_NEGATIVE := $(OWN)/negative
 OWN_NEGATIVES := negative-power-ratios negative-gating-share negative-ir-drop negative-flat-timing \
-                 negative-reset-x negative-scan-flush negative-floorplan-figures negative-layout-grid
+                 negative-reset-x negative-scan-flush negative-floorplan-figures negative-layout-grid \
+                 negative-layout-wells
 
 .PHONY: $(OWN_NEGATIVES)
 
@@ -445,5 +469,12 @@ negative-layout-grid:
 	klayout -b -r tests/own/layout_grid/off_grid.py -rd out=$(OWN_NEGATIVE)/off_grid.gds
 	$(call own_expect_fail,layout-grid,$(call own_layout_grid,$(OWN_NEGATIVE)/off_grid.gds,\
 	  $(OWN_NEGATIVE)/layout_grid.log) || { grep -h "^FAIL" $(OWN_NEGATIVE)/layout_grid.log; exit 1; })
+
+# two unconnected NWells 1 um apart
+negative-layout-wells:
+	mkdir -p $(OWN_NEGATIVE)/wells
+	rm -f $(OWN_NEGATIVE)/wells/wells.lyrdb
+	klayout -b -r tests/own/layout_wells/close_wells.py -rd out=$(OWN_NEGATIVE)/close_wells.gds
+	$(call own_expect_fail,layout-wells,$(call own_layout_wells,$(OWN_NEGATIVE)/close_wells.gds,$(OWN_NEGATIVE)/wells))
 
 endif
