@@ -29,9 +29,12 @@ first routing, partition     d7c9140 routing       +0.401    0.000     +0.086   
 first routing, top           d7c9140 routing       -0.460    -0.460    +0.055    330      0     626,899
 partition at RTL freeze      cfba88d routing       +0.396    0.000     +0.083    3        0     555,941
 top at RTL freeze            9727641 routing       +0.113    0.000     +0.066    1,282    0     599,735
+top after the sizing ECO     ebae6d0 ECO           +0.309    0.000     +0.041    1,409    0     592,720
 ============================ ======= ============= ========= ========= ========= ======== ===== ============
 
-Synthesis slack is the synthesis tool's own figure with ideal clocks and
+The ECO row times the slow corner with 12% more and the fast corner with 12%
+less capacitance than the nominal extraction of the other routed rows, as
+sign-off does. Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wire loads before any repair. Hold before the clock tree is not
 repaired and is listed only for reference.
 
@@ -46,6 +49,9 @@ repaired and is listed only for reference.
   top's global-route fixes.
 * rtl_freeze: gated synthesis at the top, the 4-to-1 outline, the supply
   bands and grids of both levels, and the whole sign-off runs.
+* top_closure: parasitics at the corners' own capacitance, the top's sizing
+  ECO, Metal5 spacing beside the partition's straps, the context banks'
+  clocks, the partition bench and the last whole sign-off runs.
 
 The sign-off command's figures of each whole run with ``--record`` stand in
 ``signoff.csv``.
