@@ -178,6 +178,12 @@ COMMIT while a transfer is in flight  the commit is held and copies the working 
                                       when the transfer has ended
 COMMIT and rst_n together             the engine takes either the previous or the new
                                       committed set whole, never a mixture
+a configuration transfer and a lane's the transfer's load waits until no lane's read window
+reads of configuration words 0 to 2  is open, at most 128 clk cycles; each visit reads the
+                                      last commit loaded before its word 0 is sampled, and
+                                      STATUS.TRANSFER stays 1 while the load waits
+two commits inside one read window    the visit reads the commit before both; the first loads
+                                      when the windows close, the second transfers after it
 two lanes of one partition request    the partition arbiter grants round-robin; each lane's
 on ``ctx_`` in one cycle                  requests stay in order
 four partitions and acq_converge on   round-robin per bank; each requester's order is kept

@@ -432,6 +432,32 @@ Word Content
 2    [15:0] BIN_FIRST, [31:16] BIN_STEP
 ==== ==============================================================================
 
+A lane reads words 0, 1 and 2 as three requests, in that order, at the start
+of every visit, fresh or not. A configuration read passes two stages in
+acq_context, and the word is sampled from the engine's copy at the edge at
+which it leaves the second stage for the response register. acq_context keeps
+one window flag for each of the 8 lanes. A lane's flag is set at the edge at
+which its word 0 enters the second stage, one edge before that word is
+sampled, and cleared at the edge at which its word 2 enters the second stage.
+The engine's copy loads at an edge only if no flag was set in the cycle before
+it (section 6.4), so it holds still from the edge that samples word 0 to the
+edge that samples word 2. Every visit therefore reads exactly one commit: the
+last one loaded before the edge that samples its word 0. A commit takes effect
+at each lane's first visit whose word 0 is sampled after the load. A lane that
+starts a visit while another lane holds the load reads the previous commit,
+and the new one at its following visit.
+
+The three reads pass the partition's round-robin arbiter and acq_context's
+queue for the partition, which takes one request every two cycles. A window
+lasts 4 cycles when the lane's partition has no other traffic, 8 when the
+other lane's requests alternate with its reads, and at most 16, since each of
+the two requests that can come between them waits at most 4 cycles for a bank
+that the three other partitions and acq_converge also use. A lane opens one
+window a visit, and a visit lasts more than 11,952 cycles (249 symbols of 48
+cycles), so overlapping windows of the 8 lanes hold a load for at most
+8 x 16 = 128 cycles. A held load never stalls a visit, and the next commit
+waits only for the held transfer to end.
+
 6.4 Configuration and status crossings
 --------------------------------------
 
@@ -441,14 +467,59 @@ during a transfer is held until the transfer ends. STATUS.COMMITTED, reset by
 hresetn, marks the committed copy valid. A transfer is a four-phase handshake:
 the hclk side raises cfg_req, the clk side loads its configuration from the
 committed copy on the synchronized rising edge of cfg_req and raises cfg_ack,
-and both return to idle. Each side returns to idle on its own reset and loads
-only on a request edge. After rst_n the clk side raises cfg_pull, and the hclk
+and both return to idle. The clk side takes the load, and raises cfg_ack,
+only at an edge before which no lane's window flag was set (section 6.3). A
+request edge that meets a set flag is held until the edge after the one that
+clears the last flag, provided the synchronized cfg_req is still 1. STATUS.TRANSFER stays 1
+for the held cycles too, about 12 hclk cycles for a transfer that is not held
+and at most 100 more (128 clk cycles) for one that is. Each side returns to
+idle on its own reset and loads only on a request edge. After rst_n the clk side raises cfg_pull, and the hclk
 side starts a transfer for it as soon as STATUS.COMMITTED is 1.
 
 A reset of hresetn alone clears cfg_req while the clk side may still hold the
 old request edge in its synchronizer. After hresetn, the hclk side therefore
 holds every commit for 8 hclk cycles and until its synchronized cfg_ack is 0,
 so the committed copy cannot change under a load that is still in flight.
+
+The table below gives which commit a visit reads in every order of a
+transfer and a lane's read window.
+
+=========================================== ===================================
+Order of events                             Commit that the visit reads
+=========================================== ===================================
+load before the edge that samples word 0    the new commit
+synchronized request between word 0 and     the previous commit; the load
+word 1, or between word 1 and word 2        waits until the window closes,
+                                            and the next visit reads the new
+                                            commit
+synchronized request at the edge that       the previous commit, as above
+samples word 2, or later
+two commits inside one window               the previous commit; the first
+                                            commit loads when the window
+                                            closes, the second is held on the
+                                            hclk side until that transfer
+                                            ends, and then transfers and
+                                            loads on its own
+windows of several lanes that overlap       each reads the commit loaded
+                                            before its own word 0; the load
+                                            waits for the last open window
+hresetn alone while a load is held          cfg_req falls, and the clk side
+                                            drops the held transfer once its
+                                            synchronized request falls; if
+                                            the windows close first, it loads
+                                            the committed copy, which cannot
+                                            change before the hclk side's 8
+                                            settle cycles end; the engine
+                                            keeps one whole commit either way
+rst_n alone while a load is held            every window flag clears with the
+                                            lanes, and after release the held
+                                            request loads at once; the first
+                                            visit reads that commit
+first visit after rst_n                     the commit of the recovery
+                                            transfer that cfg_pull asked for,
+                                            since no lane is started before
+                                            the engine's copy is valid
+=========================================== ===================================
 
 Status crosses the other way by a second four-phase handshake that the hclk
 side runs continuously: the clk side copies the lane symbol counters, the
@@ -644,6 +715,11 @@ partition k div 2. The hclk flops have their own segments, and a lockup latch
 stands where a chain changes clock tree or enters a partition. No chain ends on
 a synchronizer's first stage. In the RTL the scan outputs are tied low and the
 chains are stitched in the layout flow.
+
+Functional operation after scan shift starts with rst_n and hresetn, which
+return every state register to its reset value. A configuration read-window
+flag left set by shift would otherwise hold the recovery transfer with no lane
+running to clear it.
 
 11. Floorplan
 =============
