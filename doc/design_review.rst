@@ -280,9 +280,11 @@ specification and the design now do about it.
        separate requests, so a configuration transfer that lands between them
        gives one visit a mixture of two commits.
      - minor
-     - None in this release, since the lanes' RTL stays as released. The
-       mixture lasts one visit, and the next visit reads one commit.
-     - not covered; listed as open
+     - None in release 1.1. Release 1.2 holds the transfer's load while any
+       lane reads the configuration region (section 6.3 of the
+       specification, and section 4 below).
+     - bench run commit_window of release 1.2, which fails on release 1.1's
+       RTL; RTL assertion copy_still_in_window
 
 The gate checks stand in ``tb/acq_gating_checks.sv``, bound into the four
 units, and run in all 12 bench runs of the output trace comparison. The
@@ -291,3 +293,87 @@ bind as reaching inside the design. Removing the settle term from the capture
 enable fails none of them and no bench run: the term serves only a block that
 is dropped while a sample hits its entry in the cycle of the disarm, and no
 run of the locked bench makes that happen.
+
+4. Findings of the review of the one-commit rule
+================================================
+
+Release 1.2 closes GR-6 with the rule of sections 6.3 and 6.4 of the
+specification: a window flag for each lane in acq_context, and a
+configuration transfer whose load waits while any flag is set. A reviewer who
+had no part in the rule or the patch plan was given the requirements, the
+specification, the interface document, the plan and the RTL patch, and worked
+these cases edge by edge: a commit between words 0 and 1 of one lane's reads;
+a commit between words 1 and 2 while a lane of another partition is at word
+0; two commits inside one window; lanes of all four partitions starting visits
+in the same few cycles; hresetn alone and rst_n alone with a transfer held;
+scan shift; cfg_pull after rst_n. The RTL held in every case. The table gives
+each fault that was shown in the documents and the plan, and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The specification's first wording put the window between the edges
+       that sample words 0 and 2, one edge later than the flag of the patch.
+       Under that wording a load could land on the edge that samples a
+       lane's word 0 just as another lane's window closes, and that visit
+       would read word 0 of the old commit and words 1 and 2 of the new one.
+     - moderate
+     - Section 6.3 now gives the flag's edges: set when word 0 enters the
+       second read stage, one edge before it is sampled, and cleared when
+       word 2 enters it. Section 6.4 loads only at an edge before which no
+       flag was set.
+     - RTL assertion copy_still_in_window; bench run commit_window
+   * - RV-2
+     - The patch's first assertions checked only the flags' own order, and
+       a patch without the hold passed them. A bench check that every frame
+       matches one whole configuration can also miss a mixed visit whose
+       metric misses THRESHOLD, since such a visit sends no frame.
+     - moderate
+     - The assertion copy_still_in_window checks that the engine's copy
+       holds still while any flag is set. The new bench run sends a frame
+       for every visit (one bin, one pass, a THRESHOLD above any metric) and
+       matches each frame to one whole configuration.
+     - bench run commit_window on release 1.1's RTL (fails) and on the
+       patched RTL (passes)
+   * - RV-3
+     - The plan's list of changed cones left out the engine copy's pull_q
+       and valid_q, whose enable is the held load too. An ECO of the listed
+       cones alone would fail equivalence there.
+     - minor
+     - The ECO finds the changed registers by comparing every register's
+       next state in the two synthesized netlists, and both are among them.
+     - equivalence of the ECO'd netlist with the patched RTL
+   * - RV-4
+     - The interface document had no row for a transfer that meets the
+       lanes' configuration reads, and section 6.3 still said that a commit
+       takes effect at each lane's next visit, which a lane that starts
+       while another lane holds the load does not do. STATUS.TRANSFER can
+       stay 1 about 100 hclk cycles longer, which no document said.
+     - minor
+     - Rows in the interface document's section 4; section 6.3 says which
+       visit takes a commit, and section 6.4 how long STATUS.TRANSFER stays
+       1.
+     - bench run commit_window
+   * - RV-5
+     - A return to function after scan shift without rst_n could leave a
+       window flag set for an idle lane, and the recovery transfer would
+       then wait for ever.
+     - minor
+     - Section 10 states that functional operation after scan shift starts
+       with rst_n and hresetn, as for every other state register.
+     - scan flush of the ECO'd netlist (the flags are in the chains);
+       not covered by a bench run
+
+The reviewer recomputed the window at 4 cycles for a lane alone, 8 with the
+other lane's requests between its reads and 16 with bank waits, and the
+longest hold at 8 x 16 = 128 cycles, since a lane opens one window a visit
+and a visit lasts more than 11,952 cycles. The reviewer did not check the
+timing of the new path into the configuration copy's clock-gate enables,
+which sign-off's slack check covers.

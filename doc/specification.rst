@@ -877,6 +877,30 @@ power
 flops behind a clock gate       at least 97%
 =============================== ==============================================
 
+Release 1.2 changes the function of the top as an ECO on release 1.1's
+routed top (section 6.3), and keeps release 1.1's targets beside these.
+
+=============================== ==============================================
+Target of release 1.2           Value
+=============================== ==============================================
+one commit per visit            the bench run commit_window fails on release
+                                1.1's RTL and passes on the patched RTL and
+                                on the ECO'd netlist
+locked bench                    all 12 runs pass on the patched RTL, with the
+                                same ports as release 1.1's RTL at every clk
+                                and hclk edge, and 48.41 cycles a lane symbol
+sign-off                        SIGNOFF PASS at both levels in both modes, the
+                                top under the ECO's configuration with its
+                                frozen table and goals met
+setup and hold                  at least +0.15 ns and +0.04 ns at both levels
+                                and in the flat check
+static IR drop                  within each level's share, and within 2% for
+                                both levels at 1.25 times full load with the
+                                SRAMs' counted access power
+mutants                         26 of 30 and 16 of 20 by the top bench alone,
+                                at both levels
+=============================== ==============================================
+
 The drop is shared between the levels from the routed layouts at RTL freeze,
 which measured 1.155% at the top and 0.225% in a partition. The top's rails
 run along the block's long edges and carry the current of two partitions each,
