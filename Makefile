@@ -59,6 +59,7 @@ TOP_UNITS       := acq_capture acq_scheduler acq_context acq_converge acq_ahb_re
 
 include tools/tools.mk
 include scripts/own.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := all
 
@@ -405,8 +406,9 @@ bench:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level from a clean build to its GDS, then sign-off of the partition
-# and the top, with the project's own checks (own-checks in scripts/own.mk)
+# Every level from a clean build to its GDS, release 1.1's top and then its
+# release 1.2 ECO, then sign-off of the partition and the ECO'd top, with the
+# project's own checks on the ECO'd layouts (eco-own-checks in eco/eco.mk)
 # beside them, since they read only the layouts. A missing own-checks target
 # fails the run. SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
@@ -414,16 +416,17 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco-handoff
 	status=0; \
-	if $(MAKE) -f Makefile -f scripts/own.mk -n own-checks > /dev/null 2>&1; then \
-	  ( $(MAKE) --no-print-directory -f Makefile -f scripts/own.mk own-checks > $(BUILD)/own_checks.log 2>&1; \
+	if $(MAKE) -f Makefile -f scripts/own.mk -n eco-own-checks > /dev/null 2>&1; then \
+	  ( $(MAKE) --no-print-directory -f Makefile -f scripts/own.mk eco-own-checks > $(BUILD)/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD)/own_checks.status ) & \
 	  own=$$!; \
 	else \
 	  echo "signoff: no own-checks target is defined"; status=1; own=""; \
 	fi; \
 	signoff run -j $(TOOL_THREADS) signoff/$(PARTITION).toml $(SIGNOFF_ARGS) --out build/signoff/$(PARTITION) || status=1; \
-	signoff run -j $(TOOL_THREADS) signoff/$(TOP).toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_eco || status=1; \
 	if [ -n "$$own" ]; then \
 	  wait $$own || true; \
 	  cat $(BUILD)/own_checks.log; \
@@ -436,15 +439,17 @@ signoff:
 # ----------------------------------------------------------------------------
 # Every step runs and prints its time, and the run fails at the end if any
 # step failed. The levels' layout steps run one after the other, since the
-# top takes the partition's routed views. The bench reads only the RTL, so it
-# runs beside them, and its log is printed when it ends.
+# top takes the partition's routed views, and the release 1.2 ECO follows
+# the top's routing. The benches read only the RTL, so they run beside them,
+# and their log is printed when they end.
 CI_STEPS := synth place-partition route-partition views-partition place-top route-top \
+            eco-synth eco-route eco-equivalence \
             views-top chains check-floorplan check-route check-gds early equivalence
 
 ci:
 	@mkdir -p $(BUILD); \
 	( start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory bench > $(BUILD)/ci_bench.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  if $(MAKE) --no-print-directory bench eco-bench > $(BUILD)/ci_bench.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "$$result $$(( $$(date +%s) - start ))" > $(BUILD)/ci_bench.result ) & \
 	bench=$$!; \
 	failed=""; \
