@@ -7,6 +7,7 @@ import heapq
 import itertools
 from collections import deque
 from dataclasses import dataclass, field
+from typing import NamedTuple
 
 from acq_lane_model import (BLOCK_SAMPLES, RECORD_WORDS, SYMBOLS, LaneConfig, Record, normalize, run_visit,
                             to_unsigned)
@@ -553,94 +554,171 @@ class Engine:
 # ----------------------------------------------------------------------------
 # Configuration crossing, explored exhaustively
 # ----------------------------------------------------------------------------
-@dataclass(frozen=True)
-class CrossingState:
-    working: int = 0
+# A configuration is reduced to the number of the commit that made it, and -1
+# is a committed copy that was never written. The working registers are one
+# value, 100, that no commit carries. Writes without a commit are left out,
+# since nothing in the crossing reads the working registers.
+WORKING = 100
+CROSSING_LANES = 3
+CROSSING_COMMITS = 4
+CROSSING_HRESETS = 2
+CROSSING_RESETS = 2
+
+CROSSING_COVERS = (
+    "load held by a window",
+    "load held by two windows",
+    "last window closes on a held load",
+    "second commit inside a window",
+    "hresetn while a load is held",
+    "windows close first after hresetn",
+    "held transfer dropped after hresetn",
+    "rst_n while a load is held",
+    "visit after rst_n",
+)
+
+
+class CrossingState(NamedTuple):
     committed: int = -1
     committed_valid: bool = False
     request: bool = False
     held: bool = False
     wanted: bool = False
     acknowledge_seen: bool = False
-    settled: bool = True
+    settled: bool = False
+    synchronized: bool = False
     engine_first: int = None
     engine_second: int = None
     stage: int = 0
     acknowledge: bool = False
-    pull: bool = False
+    pull: bool = True
+    reads: tuple = ()
+    windows: tuple = ()
     commits: int = 0
-    writes: int = 0
     hresets: int = 0
     resets: int = 0
 
 
-def crossing_events(state, variant):
-    """Every step either side can take from state, as (name, next state).
+@dataclass
+class CrossingResult:
+    states: int
+    edges: int
+    faults: list
+    trace: list
+    covers: set
 
-    A configuration is reduced to the number of the commit that made it. The
-    clk side loads its copy in two steps so that a committed copy that changes
-    during a transfer shows up as a mixture. Working registers hold a version
-    number; committed numbers count commits, and -1 is a copy never committed.
-    """
-    moves = []
+
+def crossing_start(lanes=CROSSING_LANES):
+    return CrossingState(reads=((),) * lanes, windows=(False,) * lanes)
+
+
+def load_waiting(state):
+    return state.synchronized and not state.acknowledge and state.stage == 0
+
+
+def in_window(reads):
+    return 1 <= len(reads) <= 2
+
+
+def crossing_events(state, variant):
     s = state
+    moves = []
 
     # software
-    if s.writes < 2:
-        moves.append(("write", replace(s, working=100 + s.writes + 1, writes=s.writes + 1)))
-    if s.commits < 3:
+    if s.commits < CROSSING_COMMITS and not s.held:
         in_flight = s.request or s.acknowledge_seen or not s.settled
         if in_flight and "commit_during_transfer" not in variant:
-            moves.append(("commit held", replace(s, held=True)))
+            moves.append(("commit held", s._replace(held=True)))
         else:
             number = s.commits + 1
-            moves.append(("commit", replace(s, committed=number, committed_valid=True, wanted=True,
-                                            commits=number)))
+            moves.append(("commit %d" % number, s._replace(committed=number, committed_valid=True, wanted=True,
+                                                          commits=number)))
 
     # hclk side
     if not s.request and not s.acknowledge_seen and s.committed_valid and (s.wanted or s.pull):
-        moves.append(("cfg_req rise", replace(s, request=True, wanted=False)))
+        moves.append(("cfg_req rise", s._replace(request=True, wanted=False)))
     if s.request and s.acknowledge:
-        moves.append(("cfg_req fall", replace(s, request=False, acknowledge_seen=True)))
+        moves.append(("cfg_req fall", s._replace(request=False, acknowledge_seen=True)))
     if s.acknowledge_seen and not s.acknowledge:
-        moves.append(("transfer end", release_held(replace(s, acknowledge_seen=False))))
-    if not s.settled and s.stage == 0 and not s.acknowledge:
-        moves.append(("settled", release_held(replace(s, settled=True))))
+        moves.append(release_held("transfer end", s._replace(acknowledge_seen=False)))
 
+    # The settle count after hresetn ends only once the clk side has seen the
+    # request fall, because 8 hclk cycles outlast the request synchronizer.
+    acknowledged = s.acknowledge and "settle_without_ack" not in variant
+    if not s.settled and s.stage == 0 and not acknowledged and not s.synchronized:
+        moves.append(release_held("settled", s._replace(settled=True)))
 
     # clk side
-    source = s.working if "load_working" in variant else s.committed
-    if s.request and not s.acknowledge and s.stage == 0:
-        moves.append(("load first", replace(s, engine_first=source, stage=1)))
+    # The load is one clk edge, so no other clk step falls between its two
+    # halves. The halves exist only to expose a committed copy that changes
+    # under the load.
+    source = WORKING if "load_working" in variant else s.committed
     if s.stage == 1:
-        moves.append(("load second", replace(s, engine_second=source, stage=0, acknowledge=True, pull=False)))
-    if not s.request and s.acknowledge:
-        moves.append(("cfg_ack fall", replace(s, acknowledge=False)))
+        moves.append(("load second half of %s" % source,
+                      s._replace(engine_second=source, stage=0, acknowledge=True, pull=False)))
+    else:
+        if s.synchronized != s.request:
+            edge = "rise" if s.request else "fall"
+            moves.append(("cfg_req %s synchronized" % edge, s._replace(synchronized=s.request)))
+        waiting = load_waiting(s)
+        hold = any(s.windows) and "no_read_hold" not in variant
+        if waiting and not hold:
+            moves.append(("load first half of %s" % source, s._replace(engine_first=source, stage=1)))
+        if s.acknowledge and not s.synchronized:
+            moves.append(("cfg_ack fall", s._replace(acknowledge=False)))
+        moves.extend(lane_reads(s, variant, waiting))
 
     # resets
-    if s.hresets < 1:
+    if s.hresets < CROSSING_HRESETS:
         committed = 0 if "reset_committed" in variant else s.committed
-        settled = "no_settle" in variant
-        moves.append(("hresetn", replace(s, working=0, committed=committed, committed_valid=False, request=False,
-                                         held=False, wanted=False, acknowledge_seen=False, settled=settled,
-                                         hresets=1)))
-    if s.resets < 1:
-        moves.append(("rst_n", replace(s, engine_first=None, engine_second=None, stage=0, acknowledge=False,
-                                       pull=True, resets=1)))
+        moves.append(("hresetn", s._replace(committed=committed, committed_valid=False, request=False,
+                                            held=False, wanted=False, acknowledge_seen=False,
+                                            settled="no_settle" in variant, hresets=s.hresets + 1)))
+    if s.resets < CROSSING_RESETS:
+        windows = s.windows if "rst_n_keeps_windows" in variant else (False,) * len(s.windows)
+        moves.append(("rst_n", s._replace(synchronized=False, engine_first=None, engine_second=None, stage=0,
+                                          acknowledge=False, pull="no_pull" not in variant,
+                                          reads=((),) * len(s.reads), windows=windows, resets=s.resets + 1)))
     return moves
 
 
-def release_held(state):
+def lane_reads(state, variant, waiting):
+    """Reads of configuration words 0, 1 and 2 by each lane.
+
+    A lane keeps the commits that it has read in this visit. Training and the
+    rest of the visit do not touch the crossing, so a lane that has read three
+    words of one commit is idle again.
+    """
+    moves = []
+    for lane, reads in enumerate(state.reads):
+        value = state.engine_first
+        if not reads:
+            if value is None and "start_before_valid" not in variant:
+                continue
+            after = (value,)
+            window = True
+        else:
+            if waiting and "reads_wait_for_load" in variant:
+                continue
+            after = reads + (value,)
+            window = len(after) < 3
+        if len(after) == 3 and len(set(after)) == 1:
+            after = ()
+        name = "lane %d reads word %d of %s" % (lane, len(reads), value)
+        moves.append((name, state._replace(reads=swap(state.reads, lane, after),
+                                           windows=swap(state.windows, lane, window))))
+    return moves
+
+
+def swap(values, index, value):
+    return values[:index] + (value,) + values[index + 1:]
+
+
+def release_held(name, state):
     if not state.held or state.request or state.acknowledge_seen or not state.settled:
-        return state
+        return name, state
     number = state.commits + 1
-    return replace(state, held=False, committed=number, committed_valid=True, wanted=True, commits=number)
-
-
-def replace(state, **changes):
-    values = dict(state.__dict__)
-    values.update(changes)
-    return CrossingState(**values)
+    return ("%s, commit %d copied" % (name, number),
+            state._replace(held=False, committed=number, committed_valid=True, wanted=True, commits=number))
 
 
 def crossing_faults(state):
@@ -650,26 +728,113 @@ def crossing_faults(state):
     for value in (state.engine_first, state.engine_second):
         if value is not None and not 1 <= value <= state.commits:
             faults.append("engine holds an uncommitted configuration %s" % value)
+    for lane, reads in enumerate(state.reads):
+        if None in reads:
+            faults.append("lane %d started a visit on an invalid configuration copy" % lane)
+        elif len(set(reads)) > 1:
+            faults.append("lane %d visit mixes commits %s" % (lane, ", ".join(str(value) for value in reads)))
     return faults
 
 
-def explore_crossing(variant=()):
-    start = CrossingState()
+def crossing_covers(before, name, after):
+    held = load_waiting(before) and any(before.windows)
+    closing = name.startswith("lane") and held and not any(after.windows)
+    hits = []
+    if load_waiting(after) and any(after.windows):
+        hits.append("load held by a window")
+    if load_waiting(after) and sum(after.windows) >= 2:
+        hits.append("load held by two windows")
+    if closing:
+        hits.append("last window closes on a held load")
+    if name == "commit held" and held:
+        hits.append("second commit inside a window")
+    if name == "hresetn" and held:
+        hits.append("hresetn while a load is held")
+    if closing and not before.request:
+        hits.append("windows close first after hresetn")
+    if name == "cfg_req fall synchronized" and held:
+        hits.append("held transfer dropped after hresetn")
+    if name == "rst_n" and held:
+        hits.append("rst_n while a load is held")
+    if " word 0 " in name and before.resets:
+        hits.append("visit after rst_n")
+    return hits
+
+
+def path_to(seen, state):
+    trace = []
+    while seen[state] is not None:
+        state, step = seen[state]
+        trace.append(step)
+    return list(reversed(trace))
+
+
+def reaching(order, predecessors, goal):
+    found = deque(state for state in order if goal(state))
+    reached = set(found)
+    while found:
+        state = found.popleft()
+        for before in predecessors.get(state, ()):
+            if before not in reached:
+                reached.add(before)
+                found.append(before)
+    return reached
+
+
+def engine_current(state):
+    return not state.committed_valid or (state.stage == 0 and state.engine_first == state.committed)
+
+
+def explore_crossing(variant=(), lanes=CROSSING_LANES):
+    """Breadth-first search of every interleaving of both sides and the lanes.
+
+    A fault ends the search with the shortest trace to it. A variant switches
+    off one rule, so that a test can show that the checks catch its loss.
+    """
+    variant = set(variant)
+    start = crossing_start(lanes)
     seen = {start: None}
+    order = [start]
     frontier = deque([start])
+    predecessors = {}
+    loads = set()
+    covers = set()
+    edges = 0
+
+    # states and safety
     while frontier:
         state = frontier.popleft()
-        for name, after in crossing_events(state, set(variant)):
+        for name, after in crossing_events(state, variant):
+            edges += 1
+            covers.update(crossing_covers(state, name, after))
+            if name.startswith("load first"):
+                loads.add(state)
+            if name not in ("hresetn", "rst_n") and not name.startswith("commit"):
+                predecessors.setdefault(after, []).append(state)
             if after in seen:
                 continue
             seen[after] = (state, name)
+            order.append(after)
             faults = crossing_faults(after)
             if faults:
-                trace = []
-                cursor = after
-                while seen[cursor] is not None:
-                    cursor, step = seen[cursor]
-                    trace.append(step)
-                return len(seen), faults, list(reversed(trace))
+                return CrossingResult(len(seen), edges, faults, path_to(seen, after), covers)
             frontier.append(after)
-    return len(seen), [], []
+
+    # held loads and lost commits
+    # A waiting load must be taken at once when no lane is inside its read
+    # window. Neither a load nor a commit may depend on a reset or on a later
+    # commit to reach the engine, so those steps are left out of the search.
+    unloaded = reaching(order, predecessors, lambda state: not load_waiting(state))
+    current = reaching(order, predecessors, engine_current)
+    found = {}
+    for state in order:
+        closed = not any(in_window(reads) for reads in state.reads)
+        if load_waiting(state) and closed and state not in loads:
+            found.setdefault("load waits with every read window closed", state)
+        if state not in unloaded:
+            found.setdefault("load can wait forever", state)
+        if state not in current:
+            found.setdefault("a commit never reaches the engine", state)
+    faults = list(found)
+    trace = path_to(seen, found[faults[0]]) if faults else []
+    return CrossingResult(len(seen), edges, faults, trace, covers)

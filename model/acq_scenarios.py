@@ -5,7 +5,7 @@
 
 import numpy as np
 
-from acq_engine_model import CHANNELS, FRESH, Configuration, Engine, explore_crossing
+from acq_engine_model import CHANNELS, CROSSING_LANES, FRESH, Configuration, Engine, explore_crossing
 from acq_lane_model import LaneConfig, run_visit
 from acq_signal import ChannelSetup, offset_units, port_stream
 
@@ -76,9 +76,10 @@ def fresh_lock(variant=()):
 # ----------------------------------------------------------------------------
 # Configuration crossing
 # ----------------------------------------------------------------------------
-def config_crossing(variant=()):
-    states, faults, trace = explore_crossing(variant)
-    return dict(states=states, faults=faults, trace=trace)
+def config_crossing(variant=(), lanes=CROSSING_LANES):
+    result = explore_crossing(variant, lanes)
+    return dict(states=result.states, edges=result.edges, faults=result.faults, trace=result.trace,
+                covers=result.covers)
 
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,7 @@ sys.path.insert(0, str(MODEL))
 import acq_scenarios
 import gen_cases
 import gen_sine_rom
-from acq_engine_model import FRESH, HANDED, LOCKED, PENDING
+from acq_engine_model import CROSSING_COVERS, FRESH, HANDED, LOCKED, PENDING
 from acq_lane_model import (SINE, LaneConfig, Record, normalize, phase_start, rnd, run_visit, sat, sin_cos,
                             sine_table, unit_taps)
 from acq_signal import ChannelSetup, port_stream
@@ -272,15 +272,48 @@ def test_fresh_lock_check_sees_overlap():
     assert result["fresh_twice"] != []
 
 
-def test_config_crossing_transfers_whole_committed_sets():
-    result = acq_scenarios.config_crossing()
-    assert result["states"] > 1000
+@pytest.mark.parametrize("lanes, least", [(2, 7000), (3, 20_000)])
+def test_config_crossing_visits_read_whole_commits(lanes, least):
+    result = acq_scenarios.config_crossing(lanes=lanes)
     assert result["faults"] == []
+    assert result["trace"] == []
+    assert result["states"] > least
+    assert result["covers"] == set(CROSSING_COVERS)
 
 
-@pytest.mark.parametrize("variant", ["no_settle", "commit_during_transfer", "reset_committed", "load_working"])
-def test_config_crossing_check_sees_each_fault(variant):
-    assert acq_scenarios.config_crossing((variant,))["faults"] != []
+@pytest.mark.parametrize("variant, fault", [
+    ("no_settle", "mixture of commits"),
+    ("commit_during_transfer", "mixture of commits"),
+    ("reset_committed", "uncommitted configuration 0"),
+    ("load_working", "uncommitted configuration 100"),
+    ("no_read_hold", "visit mixes commits"),
+    ("start_before_valid", "invalid configuration copy"),
+    ("rst_n_keeps_windows", "every read window closed"),
+    ("reads_wait_for_load", "wait forever"),
+    ("settle_without_ack", "never reaches the engine"),
+    ("no_pull", "never reaches the engine"),
+])
+def test_config_crossing_check_sees_each_fault(variant, fault):
+    result = acq_scenarios.config_crossing((variant,))
+    assert len(result["faults"]) >= 1
+    assert any(fault in text for text in result["faults"]), result["faults"]
+    assert result["trace"] != []
+
+
+def test_config_crossing_load_between_words_mixes_a_visit():
+    result = acq_scenarios.config_crossing(("no_read_hold",))
+    lane = result["faults"][0].split()[1]
+    steps = result["trace"]
+    opened = max(n for n, step in enumerate(steps) if step.startswith("lane %s reads word 0" % lane))
+    assert any(step.startswith("load first half") for step in steps[opened:])
+    assert steps[-1].startswith("lane %s reads word" % lane)
+    assert not steps[-1].startswith("lane %s reads word 0" % lane)
+
+
+def test_config_crossing_stuck_window_after_rst_n():
+    steps = acq_scenarios.config_crossing(("rst_n_keeps_windows",))["trace"]
+    opened = max(n for n, step in enumerate(steps) if " reads word 0 " in step)
+    assert "rst_n" in steps[opened:]
 
 
 def test_pending_status_frame_sent_then_fresh():
