@@ -407,8 +407,9 @@ bench:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from a clean build to its GDS, release 1.1's top and then its
-# release 1.2 ECO, then sign-off of the partition and the ECO'd top, with the
-# project's own checks on the ECO'd layouts (eco-own-checks in eco/eco.mk)
+# release 1.2 ECO, then sign-off of the partition and the ECO'd top and the
+# new bench run's configuration (eco-window), with the project's own checks
+# on the ECO'd layouts (eco-own-checks in eco/eco.mk)
 # beside them, since they read only the layouts. A missing own-checks target
 # fails the run. SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
@@ -427,6 +428,7 @@ signoff:
 	fi; \
 	signoff run -j $(TOOL_THREADS) signoff/$(PARTITION).toml $(SIGNOFF_ARGS) --out build/signoff/$(PARTITION) || status=1; \
 	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_eco || status=1; \
+	$(MAKE) --no-print-directory eco-window || status=1; \
 	if [ -n "$$own" ]; then \
 	  wait $$own || true; \
 	  cat $(BUILD)/own_checks.log; \

@@ -19,12 +19,34 @@ ports and registers are given in the specification and the interface
 document. This datasheet gives what the chip needs to place, connect, time,
 supply and test it.
 
-This is the datasheet of release 1.1. Layout figures come from the layouts
-that commit 28e2542 builds, whose partition layout is that of commit
-cfba88d, unchanged since release 1.0. Sign-off figures come from the sign-off
-command's whole runs on those layouts, and the state of sign-off is in
-section 12. Release 1.1 adds clock gates to the top's own logic and changes
-no port, pin, outline, tap or function of release 1.0.
+This is the datasheet of release 1.2. Its top is release 1.1's routed top
+after a functional ECO, and its partition is release 1.1's, whose layout is
+that of commit cfba88d, unchanged since release 1.0. Layout figures come from
+the ECO'd top that ``make eco-handoff`` builds, and sign-off figures from the
+sign-off command's whole runs on those layouts. The state of sign-off is in
+section 12.
+
+Release 1.2 changes function only. A configuration transfer now waits while
+any lane reads the three configuration words, so that every visit reads one
+commit (section 6.3 of the specification), where release 1.1 could give one
+visit words of two commits. The pins, the outline, the supply taps, the
+partition and its views are release 1.1's, and the top's abstract equals
+release 1.1's in every pin shape. The table gives what chip integration takes
+again.
+
+======================== ====================================================
+View of hydrangea_acq    Release 1.2
+======================== ====================================================
+GDS, routed netlist      new: 74 cells added and 11 removed in the top region,
+                         no other cell moved but one buffer by one site
+timing model, SPEF       new, from the ECO'd layout; the same pins and number
+                         of arcs
+constraints by mode      new files, the same constraints
+scan chains              new: chains 2 and 6 are 4 flops longer (section 9)
+abstract (LEF)           new file: the same pins, with obstructions that
+                         follow the top's changed wires
+acq_partition views      release 1.1's, unchanged
+======================== ====================================================
 
 2. Outline and neighbours
 =========================
@@ -268,19 +290,19 @@ chip's supply to the taps.
 =========================================== ========= =========== ===========
 Full-load power                             mW        mA per rail mA at 1.25x
 =========================================== ========= =========== ===========
-power check, cells and SRAMs as reported    135.723   113.1       141.4
-power check, with the SRAM access count     138.859   115.7       144.6
+power check, cells and SRAMs as reported    135.769   113.1       141.4
+power check, with the SRAM access count     138.911   115.8       144.7
 (estimate)
-sign-off command, top                       172.329   143.6       179.5
+sign-off command, top                       172.395   143.7       179.6
 sign-off command, with the SRAM access      175.440   146.2       182.8
 count in place of its SRAM figure
-(estimate)
+(estimate, release 1.1's layout)
 =========================================== ========= =========== ===========
 
 The sign-off command's reading counts each flop's clock-pin energy about
 twice (the power report, section 4), so the power check's reading is the
 nearer one and the sign-off command's a margin above it. At idle the block
-draws 9.118 mW and at partial load 41.733 mW by the power check.
+draws 9.119 mW and at partial load 41.742 mW by the power check.
 
 The block takes up to 1.25% of the supply at the top, from the taps to the
 partition pins, and 0.35% in a partition, 1.6% at full load or 2% at 1.25
@@ -309,11 +331,11 @@ Chain Top flops         Partition  Partition flops        Shift length
 ===== ================= ========== ====================== ==============
 0     197 clk, 450 hclk u_part0    2,398 (segment 0)      3,045
 1     197 clk, 450 hclk u_part0    2,397 (segment 1)      3,044
-2     647 clk           u_part1    2,398                  3,045
+2     651 clk           u_part1    2,398                  3,049
 3     647 clk           u_part1    2,397                  3,044
 4     647 clk           u_part2    2,398                  3,045
 5     647 clk           u_part2    2,397                  3,044
-6     647 clk           u_part3    2,398                  3,045
+6     651 clk           u_part3    2,398                  3,049
 7     646 clk           u_part3    2,397                  3,043
 ===== ================= ========== ====================== ==============
 

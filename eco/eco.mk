@@ -177,11 +177,23 @@ $(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/scripts/save_picture.tcl
 # ----------------------------------------------------------------------------
 # Bench, trace comparison and own checks of release 1.2
 # ----------------------------------------------------------------------------
-.PHONY: eco-bench eco-trace-compare eco-own-checks
+.PHONY: eco-bench eco-window eco-trace-compare eco-own-checks
 
-# The ECO configuration's lock, design and bench checks, with the new run.
+# The ECO configuration's lock, design and bench checks, and the new run
+# in its own configuration. Both run, and the target fails if either does.
 eco-bench: $(ECO)/rtl.stamp $(ECO)/tb.stamp
-	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/bench_$(TOP)_eco
+	status=0; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_eco.toml --only lock,design,bench \
+	  --out $(BUILD)/bench_$(TOP)_eco || status=1; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_eco_window.toml --only lock,design,bench \
+	  --out $(BUILD)/bench_$(TOP)_eco_window || status=1; \
+	exit $$status
+
+# The new run on the patched RTL, on the patched synthesized and the ECO'd
+# netlists, and with release 1.1's RTL planted back, which must fail it.
+eco-window: $(ECO_TOP)/final.def $(ECO)/tb.stamp
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_eco_window.toml --only lock,design,bench,gatesim,faults \
+	  --out build/signoff/$(TOP)_eco_window
 
 # The patched RTL against release 1.1's on the locked bench's 12 runs: the
 # same ports at every clk and hclk edge.

@@ -43,3 +43,26 @@ hydrangea_acq,setup_slack_ns,0.267824
 hydrangea_acq,synth_cells,23007
 hydrangea_acq,timed_endpoints,26220
 hydrangea_acq,wire_length_um,4.29038e+06
+hydrangea_acq_eco,bench_cycles_per_lane_symbol,48.41
+hydrangea_acq_eco,bench_idle_end_ns,200456
+hydrangea_acq_eco,bench_idle_start_ns,76072.5
+hydrangea_acq_eco,bench_lane_cycles_per_symbol_worst,48.41
+hydrangea_acq_eco,bench_partial_cycles_per_symbol,24.33
+hydrangea_acq_eco,bench_partial_end_ns,291669
+hydrangea_acq_eco,bench_partial_start_ns,58301.1
+hydrangea_acq_eco,bench_workload_end_ns,330634
+hydrangea_acq_eco,bench_workload_start_ns,50613.1
+hydrangea_acq_eco,cell_area_um2,601221
+hydrangea_acq_eco,core_area_um2,5.72911e+06
+hydrangea_acq_eco,die_area_um2,7.40711e+06
+hydrangea_acq_eco,die_aspect,4
+hydrangea_acq_eco,excepted_endpoints,1888
+hydrangea_acq_eco,exceptions,14
+hydrangea_acq_eco,hold_slack_ns,0.083044
+hydrangea_acq_eco,max_delays_ns,7.773
+hydrangea_acq_eco,period_ns,7.773
+hydrangea_acq_eco,power_mw,172.395
+hydrangea_acq_eco,setup_slack_ns,0.268641
+hydrangea_acq_eco,synth_cells,23572
+hydrangea_acq_eco,timed_endpoints,26260
+hydrangea_acq_eco,wire_length_um,4.29678e+06
