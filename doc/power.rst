@@ -26,6 +26,14 @@ run rebuilt, and from the sign-off command's whole runs of both levels with
 ``--record`` on the same layouts. The power recovery run record gives the
 runs and release 1.0's figures beside them.
 
+Release 1.2's ECO adds 74 cells to the top's 33,291. On the ECO'd top, ``make
+eco-own-checks`` measured 135.769 mW at full load (135.723 mW on release
+1.1's), 9.119 mW at idle and 41.742 mW at partial load, the same ratios of
+6.73% and 30.75% of cell power, 97.97% of the flops behind a gate, and the
+same drops to the third decimal. The sign-off command read 172.395 mW
+against 172.329 mW. The tables below keep release 1.1's figures, and the
+release 1.2 record compares both.
+
 The following table gives the three testbench runs and their windows.
 
 ========= ============================================= ======================

@@ -34,8 +34,8 @@ top, closure layout          4afecf0 ECO           +0.203    0.000     +0.083   
 top, unit gates              26898b1 sign-off      +0.431    0.000     +0.103    399      0     600,438
 top, data enables            4528efa ECO           +0.158    0.000     +0.112    72       0     598,627
 top, release 1.1 layout      28e2542 ECO           +0.256    0.000     +0.112    72       0     600,236
-top, release 1.2 ECO, first  5bddaf6 ECO           +0.257    0.000     +0.112    n/a      0     n/a
-top, release 1.2 ECO         5c9dcee ECO           +0.257    0.000     +0.112    n/a      0     601,221
+top, release 1.2 ECO, first  n/a     ECO           +0.257    0.000     +0.112    n/a      0     n/a
+top, release 1.2 ECO         721f0a9 ECO           +0.257    0.000     +0.112    n/a      0     601,221
 ============================ ======= ============= ========= ========= ========= ======== ===== ============
 
 The partition's final layout is that of cfba88d: the clean build of 4afecf0
@@ -44,8 +44,8 @@ gave the same sign-off figures and routed picture. The ECO rows time the slow co
 extraction of the other routed rows, as sign-off does. The row of 26898b1
 gives the sign-off command's slack check, since that layout's ECO figures
 were not kept. The areas of 26898b1 and 4528efa are the routed areas before
-the ECO, whose final DEFs were not kept. The first release 1.2 ECO, on the flow as it stood before
-721f0a9, failed sign-off's electrical check on two clock leaves with a
+the ECO, whose final DEFs were not kept. The first release 1.2 ECO ran on the flow before it was
+committed in 721f0a9, and failed sign-off's electrical check on two clock leaves with a
 fanout of 10, and its area was not kept. Both release 1.2 rows are the
 functional ECO with the released sizing ECO after it, whose global route is
 incremental and reports no overflow.

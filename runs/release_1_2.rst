@@ -196,6 +196,8 @@ The partition's figures are release 1.1's, since its layout is.
   on the patched synthesized and the ECO'd netlists from three random starts
   and from all ones (sign-off gatesim of the window configuration). The
   planted fault of release 1.1's RTL fails it.
+* The start check of ``make eco-start`` fails on a copy of the rebuilt top
+  whose DEF has one blank added (``final.def: FAILED``, exit 1).
 * The model's crossing exploration holds the rule on 22,149 states with three
   lanes, and its variant without the hold gives a mixed visit in 17 steps.
 * ``make eco-own-checks`` passes every own check on the ECO'd top beside
