@@ -209,9 +209,10 @@ eco-trace-compare: $(ECO)/rtl.stamp
 # reference.
 ECO_LAYOUT := $(ECO)/layout
 
+# The links are made under make -n too, so that a dry run finds the layouts.
 eco-own-checks: $(ECO_TOP)/views/$(TOP).lef $(ECO_TOP)/scan_chains.txt
-	mkdir -p $(ECO_LAYOUT)
-	ln -sfn $(CURDIR)/$(BUILD)/$(PARTITION) $(ECO_LAYOUT)/$(PARTITION)
-	ln -sfn $(CURDIR)/$(ECO_TOP) $(ECO_LAYOUT)/$(TOP)
+	+mkdir -p $(ECO_LAYOUT)
+	+ln -sfn $(CURDIR)/$(BUILD)/$(PARTITION) $(ECO_LAYOUT)/$(PARTITION)
+	+ln -sfn $(CURDIR)/$(ECO_TOP) $(ECO_LAYOUT)/$(TOP)
 	$(MAKE) --no-print-directory -f Makefile -f scripts/own.mk own-checks OWN=$(ECO)/own OWN_FLOW=$(ECO_LAYOUT) \
 	  OWN_RTL='$(ECO_RTL)' OWN_CHECKS='$(filter-out rtl-trace-compare,$(OWN_CHECKS)) eco-trace-compare'
