@@ -170,7 +170,7 @@ include it.
 ===== ====== ======= ======
 Clock slow   typical fast
 ===== ====== ======= ======
-clk   2.655  1.716   1.180
+clk   2.656  1.716   1.181
 hclk  1.384  0.916   0.644
 ===== ====== ======= ======
 
@@ -228,7 +228,7 @@ rst_n                    clk     7.773 ns     n/a           bound to the reset
 
 In mode shift every port is budgeted at 50% of 40 ns (20 ns) against its own
 clock. The sign-off command measured the skew of the port registers at
-0.075 ns (clk) and 0.035 ns (hclk) at the slow corner, against 0.5 ns.
+0.083 ns (clk) and 0.047 ns (hclk) at the slow corner, against 0.5 ns.
 
 7. Timing model
 ===============
@@ -374,11 +374,12 @@ not kept for the chip's wires.
 11. Views
 =========
 
-``make handoff`` gathers the views of both levels from the routed layouts,
-one folder a level under ``build/flow/handoff``. It builds the views, the
-chain lists and the check of the GDS's cells first, if they are out of date.
-The table gives the files of ``hydrangea_acq``, and the partition's folder
-holds the same files.
+``make eco-handoff`` gathers release 1.2's views, one folder a level under
+``build/flow/handoff_1_2``: the ECO'd top's, and the partition's from
+release 1.1's layout. ``make handoff`` gathers release 1.1's under
+``build/flow/handoff``. Each builds the views, the chain lists and the check
+of the GDS's cells first, if they are out of date. The table gives the files
+of ``hydrangea_acq``, and the partition's folder holds the same files.
 
 =============================== ==============================================
 File                            Content

@@ -47,8 +47,8 @@ does. acq_config_cdc takes a transfer's load, and raises cfg_ack, only at an
 edge before which no flag was set, so a visit reads the last commit loaded
 before its word 0 is sampled. A held load waits at most 8 x 16 = 128 cycles,
 and no visit waits for it. Sections 6.3 and 6.4 of the specification give the
-rule with every order of a transfer and a lane's reads, and the review of
-``doc/design_review.rst``, section 4, worked the cases.
+rule with every order of a transfer and a lane's reads, and section 4 of the
+design review gives the cases that a reviewer worked through them.
 
 The patch (``eco/rtl.patch``) changes three files of the top: acq_context
 (the flags and their OR, cfg_reading), acq_config_cdc (the held load and
