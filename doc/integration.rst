@@ -413,16 +413,18 @@ its verdict lines and time.
 Level          Run                                  Verdict       Open
 ============== ==================================== ============= ==========
 acq_partition  layouts of 28e2542, ``--record``     SIGNOFF PASS  none
-hydrangea_acq  layouts of 28e2542, ``--record``     SIGNOFF PASS  none
-both           release 1.1, commit a7bcdf5          SIGNOFF PASS  none
+hydrangea_acq  ECO'd layout of 721f0a9 under the    SIGNOFF PASS  none
+               ECO's configuration, ``--record``
+both           release 1.2, commit 30cf8d5          SIGNOFF PASS  none
                (``make signoff`` with ``--release``
                from a clean clone)
+both           release 1.1, commit a7bcdf5          SIGNOFF PASS  none
 both           release 1.0, commit f95d722          SIGNOFF PASS  none
 ============== ==================================== ============= ==========
 
-Setup is +0.268 ns and hold +0.083 ns at the top, +0.382 ns and +0.046 ns in
+Setup is +0.269 ns and hold +0.083 ns at the top, +0.382 ns and +0.046 ns in
 the partition, and the project's flat timing across the hierarchy gives
-+0.256 ns (setup, slow corner) and +0.068 ns (hold, fast corner). The top's
++0.257 ns (setup, slow corner) and +0.068 ns (hold, fast corner). The top's
 DRC takes each partition as a black box; the project's run of the kit's
 NWell rules on the whole merged GDS finds no marker either.
 

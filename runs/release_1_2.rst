@@ -203,7 +203,43 @@ The partition's figures are release 1.1's, since its layout is.
 * ``make eco-own-checks`` passes every own check on the ECO'd top beside
   release 1.1's partition, the trace comparison included.
 
-7. Not covered and left open
+7. Release run
+==============
+
+The first release run, on a clean clone of 821177f, rebuilt every level and
+release 1.1's top byte for byte (``eco-start``: every checksum OK), ran the
+ECO to the same DEF, netlist, database and GDS as the recorded layouts, and
+ended ``SIGNOFF PASS`` at the partition (28 passed) and on the ECO'd top (31
+passed) under the release bars, with the window configuration passing its
+lock, design, bench, gatesim and fault checks. make then stopped with exit 2
+before the own checks, because its dry run of eco-own-checks found no ECO
+layout folder in the clean build (``signoff: no own-checks target is
+defined``). The clone also sat where no lock folder lies beside it, so both
+lock checks were N/A. Commit 8ed821c makes the folder's links under a dry
+run too.
+
+The second release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean
+clone of 30cf8d5 beside the lock folder, ended with exit 0 in 48 minutes 59
+seconds (01:38:08 to 02:27:06). It rebuilt release 1.1's databases byte for
+byte, and the ECO gave the same DEF, netlist and GDS as the recorded layout.
+Its verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS hydrangea_acq_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PARTIAL hydrangea_acq_eco_window (not signed off): 5 passed; not run: coverage, mutants, ...
+   PASS rtl-trace-compare: all 12 runs give the same ports at every clk and hclk edge as a7bcdf5
+
+The window configuration runs only its lock, design, bench, gatesim and
+fault checks, so it ends PARTIAL by design; its planted fault again found 20
+mixed visits. Under the release bars both levels' mutants were 26 of 30 and
+16 of 20 by the top bench alone, and every own check passed: idle 6.73% and
+partial load 30.75% of 135.423 mW, 97.97% of the flops behind a gate, the
+drop 1.116% at the top and 1.668% for both levels at 1.25 times full load,
+and flat timing +0.257 ns (setup) and +0.068 ns (hold).
+
+8. Not covered and left open
 ============================
 
 * The bench run does not exercise hresetn or rst_n with a load held; the
