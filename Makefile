@@ -60,6 +60,7 @@ TOP_UNITS       := acq_capture acq_scheduler acq_context acq_converge acq_ahb_re
 include tools/tools.mk
 include scripts/own.mk
 include eco/eco.mk
+include spare/spare.mk
 
 .DEFAULT_GOAL := all
 
