@@ -89,7 +89,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set figures [format "setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns; parasitics %s" \
   $setup_wns $setup_tns $hold_wns $hold_tns [join $parasitics ", "]]
 puts "flat-timing $corner: $figures"
-if {$setup_wns < 0 || $hold_wns < 0} {
-  fail $figures
+set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0}]
+set hold_margin  [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0}]
+if {$setup_wns < $setup_margin || $hold_wns < $hold_margin} {
+  fail "$figures, below the margins of $setup_margin ns and $hold_margin ns"
 }
 puts "PASS flat-timing $corner: $figures"

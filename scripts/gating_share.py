@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 
 import gate_netlist
@@ -60,11 +61,25 @@ def level_drivers(module, cells, modules):
     return drivers, aliases
 
 
+# A spare flop (an instance named spare_* whose clock pin is tied through a
+# tie cell) is no part of the function, and is counted apart.
+def is_spare(instance, end, module, cells):
+    if not instance.name.startswith("spare_"):
+        return False
+    tie = next((other for other in module.instances if other.name == end), None)
+    if tie is None or tie.kind not in cells:
+        return False
+    cell = cells[tie.kind]
+    functions = [re.sub(r"[\s\"]", "", cell.functions.get(pin, "")) for pin in cell.outputs()]
+    return not cell.inputs() and functions in (["0"], ["1"])
+
+
 def count_level(module, cells, modules):
     drivers, aliases = level_drivers(module, cells, modules)
     inputs = set(module.port_bits("input"))
     gated = []
     ungated = []
+    spares = []
     for instance in module.instances:
         cell = cells.get(instance.kind)
         if cell is None or cell.kind != "flop":
@@ -73,11 +88,13 @@ def count_level(module, cells, modules):
         if len(clock_bits) != 1:
             raise gate_netlist.NetlistError("%s: flop %s has no clock connection" % (module.name, instance.name))
         is_gated, end = trace_clock(module, cells, clock_bits[0], drivers, aliases)
-        if is_gated:
+        if not is_gated and is_spare(instance, end, module, cells):
+            spares.append(instance.name)
+        elif is_gated:
             gated.append(instance.name)
         else:
             ungated.append((instance.name, end if end not in inputs else "port " + end))
-    return gated, ungated, drivers, aliases
+    return gated, ungated, spares, drivers, aliases
 
 
 def main():
@@ -97,8 +114,8 @@ def main():
         modules = dict(partition_modules)
         modules.update(top_modules)
 
-        part_gated, part_ungated, _, _ = count_level(partition, cells, modules)
-        top_gated, top_ungated, top_drivers, top_aliases = count_level(top, cells, modules)
+        part_gated, part_ungated, part_spares, _, _ = count_level(partition, cells, modules)
+        top_gated, top_ungated, top_spares, top_drivers, top_aliases = count_level(top, cells, modules)
     except (OSError, KeyError, gate_netlist.NetlistError) as error:
         print("FAIL gating-share: cannot run: %s" % error)
         return 1
@@ -122,6 +139,9 @@ def main():
         share = 100.0 * gated / total if total else 0.0
         figures.append((name, share, total))
         print("gating-share %-28s %6d of %6d flops behind a clock gate (%.2f%%)" % (name, gated, total, share))
+
+    for name, spares in (("acq_partition", part_spares), ("hydrangea_acq", top_spares)):
+        print("gating-share %-28s %6d spare flops with a tied clock, counted apart" % (name, len(spares)))
 
     for name, ungated in (("acq_partition", part_ungated), ("hydrangea_acq", top_ungated)):
         ends = {}

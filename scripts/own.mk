@@ -33,6 +33,8 @@ OWN_IR_TOP_LIMIT_PCT       := 1.25
 OWN_IR_PARTITION_LIMIT_PCT := 0.35
 OWN_IR_SUM_LIMIT_PCT       := 2
 OWN_IR_SCALE               := 1.25
+OWN_FLAT_SETUP_MARGIN      := 0
+OWN_FLAT_HOLD_MARGIN       := 0
 OWN_SUPPLY_V               := 1.20
 
 # Every cell pin with a signal gets activity from the netlist simulation;
@@ -293,6 +295,7 @@ own_flat_timing = FLAT_CORNER=$(1) FLAT_SLOW_LIBS='$(call own_libs,slow)' FLAT_F
   FLAT_NETLISTS='$(OWN_NETLIST_PARTITION) $(OWN_NETLIST_TOP)' FLAT_SDC=$(2) \
   FLAT_TOP_SPEF='$(call own_spef,hydrangea_acq,$(OWN_TOP_STAGE),$(1))' \
   FLAT_PARTITION_SPEF='$(call own_spef,acq_partition,$(OWN_PARTITION_STAGE),$(1))' \
+  FLAT_SETUP_MARGIN=$(OWN_FLAT_SETUP_MARGIN) FLAT_HOLD_MARGIN=$(OWN_FLAT_HOLD_MARGIN) \
   $(call own_layout_script,scripts/flat_timing.tcl,$(3))
 
 flat-timing:
