@@ -61,6 +61,9 @@ include tools/tools.mk
 include scripts/own.mk
 include eco/eco.mk
 include spare/spare.mk
+include scripts/timing_model.mk
+include scripts/shift_skew.mk
+include tests/status_commit/status_commit.mk
 
 .DEFAULT_GOAL := all
 
