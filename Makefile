@@ -63,6 +63,7 @@ include eco/eco.mk
 include spare/spare.mk
 include scripts/timing_model.mk
 include scripts/shift_skew.mk
+include scripts/current_density.mk
 include tests/status_commit/status_commit.mk
 
 .DEFAULT_GOAL := all
@@ -410,28 +411,31 @@ bench:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level from a clean build to its GDS, release 1.1's top and then its
-# release 1.2 ECO, then sign-off of the partition and the ECO'd top and the
-# new bench run's configuration (eco-window), with the project's own checks
-# on the ECO'd layouts (eco-own-checks in eco/eco.mk)
-# beside them, since they read only the layouts. A missing own-checks target
-# fails the run. SIGNOFF_ARGS=--release runs the release bars.
+# Every level from a clean build to its GDS, release 1.1's top, its release
+# 1.2 ECO and both levels' release 1.3 spare stages, then sign-off of both
+# release 1.3 levels and the new bench run's configuration of release 1.2
+# (eco-window), with the project's own checks on the release 1.3 layouts
+# (spare-own-checks in spare/spare.mk) beside them, since they read only the
+# layouts. A missing own-checks target fails the run. SIGNOFF_ARGS=--release
+# runs the release bars.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory spare-handoff
 	status=0; \
-	if $(MAKE) -f Makefile -f scripts/own.mk -n eco-own-checks > /dev/null 2>&1; then \
-	  ( $(MAKE) --no-print-directory -f Makefile -f scripts/own.mk eco-own-checks > $(BUILD)/own_checks.log 2>&1; \
+	if $(MAKE) -f Makefile -f scripts/own.mk -n spare-own-checks > /dev/null 2>&1; then \
+	  ( $(MAKE) --no-print-directory -f Makefile -f scripts/own.mk spare-own-checks > $(BUILD)/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD)/own_checks.status ) & \
 	  own=$$!; \
 	else \
 	  echo "signoff: no own-checks target is defined"; status=1; own=""; \
 	fi; \
-	signoff run -j $(TOOL_THREADS) signoff/$(PARTITION).toml $(SIGNOFF_ARGS) --out build/signoff/$(PARTITION) || status=1; \
-	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_eco || status=1; \
+	signoff run -j $(TOOL_THREADS) signoff/$(PARTITION)_1_3.toml $(SIGNOFF_ARGS) --out build/signoff/$(PARTITION)_1_3 \
+	  || status=1; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_3.toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_1_3 || status=1; \
 	$(MAKE) --no-print-directory eco-window || status=1; \
 	if [ -n "$$own" ]; then \
 	  wait $$own || true; \
@@ -446,16 +450,16 @@ signoff:
 # Every step runs and prints its time, and the run fails at the end if any
 # step failed. The levels' layout steps run one after the other, since the
 # top takes the partition's routed views, and the release 1.2 ECO follows
-# the top's routing. The benches read only the RTL, so they run beside them,
-# and their log is printed when they end.
+# the top's routing, and the spare stages follow both. The benches read only
+# the RTL, so they run beside them, and their log is printed when they end.
 CI_STEPS := synth place-partition route-partition views-partition place-top route-top \
-            eco-synth eco-route eco-equivalence \
+            eco-synth eco-route eco-equivalence spare-partition spare-views spare-equivalence spare-check-gds \
             views-top chains check-floorplan check-route check-gds early equivalence
 
 ci:
 	@mkdir -p $(BUILD); \
 	( start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory bench eco-bench > $(BUILD)/ci_bench.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  if $(MAKE) --no-print-directory bench eco-bench spare-bench > $(BUILD)/ci_bench.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "$$result $$(( $$(date +%s) - start ))" > $(BUILD)/ci_bench.result ) & \
 	bench=$$!; \
 	failed=""; \

@@ -217,6 +217,21 @@ spare-handoff: spare-views spare-chains spare-check-gds
 	cd $(SPARE_HANDOFF) && sha256sum */*.gds | tee gds.sha256
 
 # ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+# The release 1.3 configurations' lock, design and bench checks. Both run,
+# and the target fails if either does.
+.PHONY: spare-bench
+
+spare-bench: $(ECO)/rtl.stamp $(ECO)/tb.stamp
+	status=0; \
+	signoff run -j $(TOOL_THREADS) signoff/$(PARTITION)_1_3.toml --only lock,design,bench \
+	  --out $(BUILD)/bench_$(PARTITION)_1_3 || status=1; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_3.toml --only lock,design,bench \
+	  --out $(BUILD)/bench_$(TOP)_1_3 || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Own checks of release 1.3
 # ----------------------------------------------------------------------------
 # The groups of both levels against the plan's rules: every spare input tied
@@ -262,3 +277,16 @@ spare-own-checks: $(SPARE_PARTITION_VIEWS)/$(PARTITION).lef $(SPARE)/$(TOP)/view
 	  OWN_RTL='$(ECO_RTL)' OWN_CHECKS='$(SPARE_OWN_CHECKS)' \
 	  OWN_IDLE_LIMIT_PCT=10 OWN_PARTIAL_LIMIT_PCT=33 OWN_GATING_LIMIT_PCT=97 \
 	  OWN_FLAT_SETUP_MARGIN=0.15 OWN_FLAT_HOLD_MARGIN=0.04
+
+# Each new check of release 1.3 on its bad input, on the release 1.3 layouts.
+SPARE_OWN_NEGATIVES := negative-spare-groups negative-current-density negative-timing-model negative-shift-skew \
+                       negative-status-commit
+
+.PHONY: spare-own-negative
+
+spare-own-negative: $(SPARE_PARTITION_VIEWS)/$(PARTITION).lef $(SPARE)/$(TOP)/views/$(TOP).lef
+	+mkdir -p $(SPARE_LAYOUT)
+	+ln -sfn $(CURDIR)/$(SPARE)/$(PARTITION) $(SPARE_LAYOUT)/$(PARTITION)
+	+ln -sfn $(CURDIR)/$(SPARE)/$(TOP) $(SPARE_LAYOUT)/$(TOP)
+	$(MAKE) --no-print-directory -f Makefile -f scripts/own.mk own-negative OWN=$(SPARE)/own OWN_FLOW=$(SPARE_LAYOUT) \
+	  OWN_RTL='$(ECO_RTL)' OWN_NEGATIVES='$(SPARE_OWN_NEGATIVES)'
