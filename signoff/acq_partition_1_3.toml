@@ -21,8 +21,10 @@ gds   = "build/spare/acq_partition/final.gds"
 # against its checksums before the spare stage starts.
 
 [frozen]
-start = "build/flow/acq_partition/final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "build/flow/acq_partition/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_sdfrbpq_1_0"]
+reason = "the 29 spare flops are new registers whose clock pins are tied low through their groups' tie cells; they join no clock tree, whose cells and places stay as released"
 
 # Bounds from the spare plan, 29 groups of 11 spare cells and 4 tie cells,
 # derived in the specification's section on spare cells: every new cell is

@@ -21,8 +21,10 @@ gds   = "build/spare/hydrangea_acq/final.gds"
 # before the spare stage starts.
 
 [frozen]
-start = "build/eco/hydrangea_acq/final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "build/eco/hydrangea_acq/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_sdfrbpq_1_0"]
+reason = "the 41 spare flops are new registers whose clock pins are tied low through their groups' tie cells; they join no clock tree, whose cells and places stay as released"
 
 # Bounds from the spare plan, 41 groups of 11 spare cells and 4 tie cells and
 # 4 corridor groups of 10 gates and 3 tie cells, derived in the
