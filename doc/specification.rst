@@ -911,3 +911,99 @@ activity from the bench's full-load, partial-load and idle runs, and the idle
 and partial figures are standard-cell power over full-load standard-cell
 power. SRAM power comes from the SRAM models and is reported apart.
 
+
+Release 1.3 adds spare cells to both levels (section 14) and is handed over
+for tape-out. Its function is release 1.2's, and its targets are these.
+
+=============================== ==============================================
+Target of release 1.3           Value
+=============================== ==============================================
+sign-off                        SIGNOFF PASS at both levels in both modes
+                                under the release 1.3 configurations, with
+                                their frozen tables and goals met
+setup and hold                  at least +0.15 ns and +0.04 ns at both levels
+                                and in the flat check
+idle and partial load           at most 10% and 33% of full load
+flops behind a clock gate       at least 97%, spare flops counted apart
+static IR drop                  within each level's share, and within 2% for
+                                both levels at 1.25 times full load
+grid current density            every supply segment and via at most its
+                                layer's DC limit at 1.25 times full load
+timing views                    every arc within 20 ps or 3% of the flat
+                                figure, whichever is larger
+full DRC deck                   no marker at either level with the kit's
+                                extra and density rules, but minimum-density
+                                rules that the chip's fill meets
+mutants                         26 of 30 and 16 of 20 by the top bench alone,
+                                at both levels
+=============================== ==============================================
+
+14. Spare cells
+===============
+
+Each level carries groups of spare cells, so that a small fix of control
+logic can later be made in metal alone. A group holds the cells below, all of
+the kind and size that synthesis uses for control logic, and the scan flop of
+the design's registers, so that a new register can also join a chain.
+
+================= ===== ==================================================
+Cell              Count Use
+================= ===== ==================================================
+sg13g2_nand2_1    2     gating, decode
+sg13g2_nor2_1     2     gating, decode
+sg13g2_inv_1      2     polarity
+sg13g2_a21oi_1    1     and-or term
+sg13g2_o21ai_1    1     or-and term
+sg13g2_mux2_1     1     select
+sg13g2_buf_2      1     drive, delay
+sg13g2_sdfrbpq_1  1     register with reset and scan
+================= ===== ==================================================
+
+The 25 inputs of a group are tied low through four sg13g2_tielo cells of at
+most seven loads each, within the library's fanout limit of 8. The spare
+flop's clock and reset pins are tied low with the rest, so it holds its reset
+value and never toggles, and no clock tree changes. Outputs are left open. A
+group in a channel of rows narrower than the spare flop (15.36 um against
+16.8 um) has the ten gates and three tie cells.
+
+A fix runs a wire from a register to a group and back. Its worst stage is a
+spare nor2_1 or a21oi_1 rising into that wire, which at the slow corner with
+a 0.174 ns input slew takes 0.709 ns into 64.8 fF and 1.100 ns into 108 fF.
+Ten per cent of the clk period (0.777 ns) is reached at about 73 fF. Less a
+register input of about 3 fF, that is about 400 um of wire at 0.173 fF/um, or
+200 um each way. Every register of a level therefore has a group centre
+within 200 um (Manhattan distance), and every cell of a group lies within
+60 um of its centre. A fix to a group's farthest cell then sees at most about
+93 fF and 0.97 ns, 12.5% of the period.
+
+Each level carries at least 1% of its logic cells (cells less tie, fill and
+antenna cells) as spares. The groups are placed from the routed layout.
+Centres are chosen among the registers' own places, each time the place that
+brings most registers not yet served within 190 um, 10 um inside the limit
+for the spread of the placed cells. Each top unit gets at least one group
+among its registers. Groups keep out of the partition's west column up to
+60 um from its pin edge, where the pins' nets fan in, so that those wires and
+the pins' antenna areas in the abstract stay as they are. The top also has
+two groups up each of its three channels of rows, the west strip and the two
+channels between partitions, for fixes on the corridor nets. The table gives
+the plan of each level.
+
+============== ======= ========== ==================== ======================
+Level          Groups  Spare      Logic cells          Bound
+                       cells
+============== ======= ========== ==================== ======================
+acq_partition  29      319        31,734 (1.01%)       1% of the logic cells;
+                                                       24 groups reach every
+                                                       register
+hydrangea_acq  45      491        30,834 (1.59%)       the distance: 39
+                                                       groups among the
+                                                       registers, 6 in the
+                                                       channels
+============== ======= ========== ==================== ======================
+
+The spare stage places each group on free sites near its centre with every
+other cell fixed, ties the inputs, and routes the tie nets alone. Every other
+routed net keeps its wires, apart from signal nets whose Metal1 or Metal2
+would shut a new cell's pins in. Clock nets and the nets at a level's pins are
+never moved, and the sites under their lower wires are kept free of new
+cells.
