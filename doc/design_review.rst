@@ -377,3 +377,49 @@ longest hold at 8 x 16 = 128 cycles, since a lane opens one window a visit
 and a visit lasts more than 11,952 cycles. The reviewer did not check the
 timing of the new path into the configuration copy's clock-gate enables,
 which sign-off's slack check covers.
+
+5. Findings at the configuration commit
+=======================================
+
+Two outcomes of release 1.2 at the configuration crossing were given by no
+document. A STATUS read just after a COMMIT returns TRANSFER = 0, and a
+COMMIT, a second COMMIT one hclk cycle later and new field values leave the
+engine on the first set. Both were worked through the patched RTL edge by
+edge and then shown by the directed bench ``status-commit``. The second
+outcome is correct, since the two COMMITs merge before either is copied and
+the new values follow both. The first is a fault, given in the table with
+its failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OB-1
+     - STATUS shows no COMMIT that waits to be copied or to raise its
+       request. With no transfer in flight, TRANSFER reads 0 in the two
+       data phases after a COMMIT's, so a driver that reads STATUS back to
+       back until TRANSFER reads 0 ends in the first data phase, four cycles
+       before the engine loads. With a transfer in flight, TRANSFER reads 0
+       for two cycles between it and the held COMMIT's own transfer, and a
+       driver that reads back to back until it has seen 1 and then 0 ends
+       there with the engine on the earlier set. After a COMMIT
+       in the first cycle after hresetn, TRANSFER reads 0 for 8 data phases,
+       and a STEP that the driver writes in data phase 4 reaches the engine
+       with no COMMIT. A held COMMIT takes every field written before it is
+       copied: COMMIT, a second COMMIT 2 to 6 hclk cycles later and three
+       field writes leave the engine on the three new fields.
+     - moderate
+     - None in release 1.3, whose function does not change. The integration
+       datasheet's erratum gives the software rule: after COMMIT, write no
+       configuration register until TRANSFER has read 0 in two reads at
+       least 8 hclk cycles apart. The interface document, section 4, gives
+       the outcomes. A later release can show a waiting COMMIT in
+       STATUS.TRANSFER.
+     - own check status-commit on the patched RTL (STATUS in every data
+       phase after a COMMIT, the engine's copy, three drivers) and its
+       negative run

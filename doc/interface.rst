@@ -167,7 +167,10 @@ snapshot and reset to 0 with hresetn until the first snapshot arrives.
 =====================
 
 The table below gives the outcome wherever two requests can meet on one
-address or resource.
+address or resource. The outcomes of a COMMIT with STATUS reads or further
+writes were measured by the directed bench status-commit on release 1.2's
+RTL, and the integration datasheet gives the software rule that follows from
+them.
 
 ===================================== ==========================================================
 Requests                              Outcome
@@ -176,16 +179,44 @@ AHB write, then read of the same      the read returns the written value (the wr
 register in the next transfer         effect at the end of its data phase)
 COMMIT while a transfer is in flight  the commit is held and copies the working registers
                                       when the transfer has ended
+COMMIT, then STATUS reads with no     TRANSFER reads 0 in the two data phases after the
+transfer in flight                    COMMIT's, while the working registers are copied and the
+                                      request is raised, and the engine still runs the previous
+                                      set. TRANSFER reads 1 from the third data phase until the
+                                      engine has loaded the commit and the handshake is idle
+                                      again (7 or 8 data phases without a hold). COMMITTED reads
+                                      1 from the second data phase
+COMMIT while a transfer is in flight, TRANSFER reads 1 until that transfer ends, then 0 for
+then STATUS reads                     exactly two hclk cycles, in which the held COMMIT copies
+                                      the working registers and raises its request, then 1 for
+                                      the COMMIT's own transfer
+COMMIT within 8 hclk cycles after     the COMMIT is held with TRANSFER and COMMITTED at 0. It
+hresetn is released, then STATUS      copies the working registers at the ninth rising hclk edge
+reads                                 after the release, or later while TRANSFER reads 1 for a
+                                      transfer that hresetn cut, and COMMITTED reads 1 from the
+                                      next cycle and TRANSFER one cycle after that
+COMMIT in the data phase after        the two COMMITs merge into one transfer, which carries the
+another COMMIT's, with no transfer in working registers as they stand at the end of the second
+flight                                COMMIT's data phase. A register written in the next data
+                                      phase is not taken
+configuration writes after a COMMIT   a write whose data phase comes while TRANSFER reads 1 is
+that is held behind a transfer        taken by the held COMMIT and reaches the engine with no
+                                      COMMIT of its own. Of three writes back to back after a
+                                      second COMMIT without a hold, all were taken with that
+                                      COMMIT 2 to 6 hclk cycles after the first, some with 7 to
+                                      9 cycles and none from 10 cycles
+configuration writes after a COMMIT   a write that ends by the eighth rising hclk edge after the
+held in the 8 cycles after hresetn    release is taken by the COMMIT
 COMMIT and rst_n together             the engine takes either the previous or the new
                                       committed set whole, never a mixture
 a configuration transfer and a lane's the transfer's load waits until no lane's read window
-reads of configuration words 0 to 2  is open, at most 128 clk cycles; each visit reads the
+reads of configuration words 0 to 2   is open, at most 128 clk cycles; each visit reads the
                                       last commit loaded before its word 0 is sampled, and
                                       STATUS.TRANSFER stays 1 while the load waits
 two commits inside one read window    the visit reads the commit before both; the first loads
                                       when the windows close, the second transfers after it
 two lanes of one partition request    the partition arbiter grants round-robin; each lane's
-on ``ctx_`` in one cycle                  requests stay in order
+on ``ctx_`` in one cycle              requests stay in order
 four partitions and acq_converge on   round-robin per bank; each requester's order is kept
 one bank
 two lanes holding one channel         the context lock orders them: the second TRAIN is issued
