@@ -437,3 +437,122 @@ The following were not checked:
 * the Liberty views against a flat timing run of the routed block
 * the chip-level keep-out of section 2, which no chip layout has tried
 * the skew between the clk and hclk ports that mode shift tolerates
+
+13. Spare cells
+===============
+
+Both levels carry spare cells for fixes of control logic in metal alone
+(section 14 of the specification). A group holds two each of sg13g2_nand2_1,
+sg13g2_nor2_1 and sg13g2_inv_1, one each of sg13g2_a21oi_1, sg13g2_o21ai_1,
+sg13g2_mux2_1 and sg13g2_buf_2, and one sg13g2_sdfrbpq_1 scan flop with
+reset. Its inputs are tied low through sg13g2_tielo cells of at most seven
+loads, the flop's clock and reset among them, and its outputs are open. The
+four groups in the top's channels between partitions lack the flop, which is
+wider than the channel. A fix disconnects a group's inputs from their tie
+cell and wires them in Metal2 and above. The spare cells are named
+spare_NN_KIND_K and their tie cells spare_NN_tie_K, and each level's hand-off
+folder lists the groups in ``groups.tsv``.
+
+Every register of a level has a group centre within 200 um, and every cell of
+a group lies within 60 um of its centre. The table gives the groups by level
+and region, with each centre in the level's own frame, from the release 1.3
+layouts.
+
+============== ==================== ====== ====== ==================================================
+Level          Region               Groups Cells  Groups and centres (x y in um)
+============== ==================== ====== ====== ==================================================
+acq_partition  lane 0 (north half)  14     154    01 (448 943), 03 (566 683), 05 (151 938),
+                                                  06 (739 1033), 08 (871 772), 09 (79 712),
+                                                  10 (978 1008), 12 (377 1085), 14 (366 802),
+                                                  17 (128 1062), 18 (610 976), 21 (783 778),
+                                                  24 (707 1113), 25 (157 873)
+acq_partition  lane 1 (south half)  15     165    00 (280 613), 02 (439 397), 04 (796 351),
+                                                  07 (125 390), 11 (940 375), 13 (594 349),
+                                                  15 (187 265), 16 (747 576), 19 (1008 675),
+                                                  20 (81 491), 22 (474 407), 23 (847 243),
+                                                  26 (89 242), 27 (374 390), 28 (446 597)
+hydrangea_acq  u_ahb_regs           5      55     03 (2307 497), 13 (2491 391), 25 (2220 347),
+                                                  26 (2242 64), 33 (2594 275)
+hydrangea_acq  u_capture            9      99     02 (3172 1233), 05 (2310 1210), 09 (2613 1288),
+                                                  14 (2906 1227), 20 (2175 1198), 27 (3166 1300),
+                                                  31 (2261 1288), 35 (2855 1204), 36 (3039 1203)
+hydrangea_acq  u_config_cdc         2      22     01 (2637 368), 18 (2581 545)
+hydrangea_acq  u_context            11     121    11 (3249 802), 12 (2213 932), 15 (2213 694),
+                                                  16 (3218 1042), 19 (3196 586), 22 (2859 1045),
+                                                  24 (2496 1046), 29 (2250 876), 30 (2610 724),
+                                                  32 (3306 1012), 34 (2984 725)
+hydrangea_acq  u_converge           4      44     04 (3202 430), 06 (2895 490), 23 (3023 388),
+                                                  37 (3260 53)
+hydrangea_acq  u_reset_sync         1      11     38 (2170 51)
+hydrangea_acq  u_scheduler          6      66     07 (2527 129), 08 (3206 138), 10 (2804 154),
+                                                  17 (3010 191), 21 (3212 303), 28 (2759 58)
+hydrangea_acq  u_status_cdc         1      11     00 (2297 199)
+hydrangea_acq  channels of rows     6      62     39 (20 357), 40 (20 1007), 41 (1085 357),
+                                                  42 (1085 1007), 43 (4398 357), 44 (4398 1007)
+============== ==================== ====== ====== ==================================================
+
+The partition's groups appear in each of its four copies, 116 groups in all,
+placed in each copy's frame as section 11.2 of the specification gives. The
+spare cells add no clock load and draw only leakage.
+
+14. Errata
+==========
+
+14.1 STATUS.TRANSFER does not show a waiting commit
+---------------------------------------------------
+
+A COMMIT copies the working registers into the committed set, and a transfer
+then loads that set into the engine (the specification, section 6.4).
+STATUS.TRANSFER is 1 only while the transfer is in flight. It reads 0 while a
+COMMIT waits to be copied or to raise its request, and STATUS has no other bit
+that shows the wait. The table gives the cases, counted in hclk data phases
+after the COMMIT's data phase, as the directed bench ``status-commit``
+measured them on the release 1.2 RTL.
+
+=============================== ====================== ========================
+Case at the COMMIT              TRANSFER reads 0       Then
+=============================== ====================== ========================
+no transfer in flight           data phases 1 and 2    1 for 7 or 8 data
+                                                       phases, the load in
+                                                       data phase 4 or 5
+a transfer in flight            2 cycles when that     1 for the COMMIT's own
+                                transfer ends          transfer
+COMMIT in the first cycle after data phases 1 to 8     1 from data phase 9
+hresetn
+=============================== ====================== ========================
+
+A driver that writes COMMIT and polls until TRANSFER reads 0 ends at once if
+its first read comes in either of the next two data phases, before its
+transfer has started. A driver that waits for TRANSFER to read 1 and then 0
+can end between the two transfers when a transfer was already in flight, while
+the engine still runs the previous set. A configuration register written while
+a COMMIT waits is taken by it. After a COMMIT in the first cycle after
+hresetn, a STEP written in data phase 4 reached the engine with no COMMIT of
+its own, and after a second COMMIT 2 to 6 hclk cycles behind a first, the
+fields written next all did.
+
+14.2 Workaround
+---------------
+
+Software takes a commit as loaded by the engine only after the following
+steps, and writes no configuration register from the COMMIT until they end.
+
+1. Write 1 to COMMIT.
+2. Read STATUS until TRANSFER reads 0.
+3. Wait at least 8 hclk cycles (80 ns) from that read.
+4. Read STATUS until TRANSFER reads 0.
+
+A waiting COMMIT shows TRANSFER = 0 for at most 8 data phases in a row, the
+8 cycles after hresetn in which the slave holds every commit, and otherwise
+for 2. The second 0 therefore comes after the COMMIT's own transfer, which
+TRANSFER shows until the engine has loaded the set and acknowledged it. The
+wait is counted in hclk cycles alone and rests on no clk cycle count, and a
+load that a lane's read window holds only keeps TRANSFER at 1 for longer.
+The rule assumes that hresetn stays high from the COMMIT to the last read.
+
+The bench ran the rule with STATUS read every 1, 3 and 12 hclk cycles after a
+COMMIT with no transfer in flight, with one in flight, with one whose load a
+read window held, and in the first cycle after hresetn. It ended after the
+engine's load every time, and the engine ran the committed set. With a wait
+of 7 cycles it ended in data phase 8 after a COMMIT in the first cycle after
+hresetn, before the request was raised.

@@ -290,3 +290,20 @@ spare-own-negative: $(SPARE_PARTITION_VIEWS)/$(PARTITION).lef $(SPARE)/$(TOP)/vi
 	+ln -sfn $(CURDIR)/$(SPARE)/$(TOP) $(SPARE_LAYOUT)/$(TOP)
 	$(MAKE) --no-print-directory -f Makefile -f scripts/own.mk own-negative OWN=$(SPARE)/own OWN_FLOW=$(SPARE_LAYOUT) \
 	  OWN_RTL='$(ECO_RTL)' OWN_NEGATIVES='$(SPARE_OWN_NEGATIVES)'
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Each level with its spare cells marked; the viewer's selection needs its
+# window, which runs off screen.
+.PHONY: spare-pictures
+
+spare-pictures: $(SPARE)/$(PARTITION)/spares.png $(SPARE)/$(TOP)/spares.png
+
+$(SPARE)/$(PARTITION)/spares.png: $(SPARE)/$(PARTITION)/final.def spare/spare_picture.tcl
+	PICTURE_LEFS='$(SPARE_PARTITION_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -gui -exit -no_init spare/spare_picture.tcl > $(SPARE)/$(PARTITION)/picture.log 2>&1
+
+$(SPARE)/$(TOP)/spares.png: $(SPARE)/$(TOP)/final.def $(SPARE_PARTITION_VIEWS)/$(PARTITION).lef spare/spare_picture.tcl
+	PICTURE_LEFS='$(SPARE_TOP_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=2400 \
+	QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -gui -exit -no_init spare/spare_picture.tcl > $(SPARE)/$(TOP)/picture.log 2>&1
