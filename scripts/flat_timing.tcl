@@ -22,45 +22,11 @@ foreach file [concat $libs $::env(FLAT_NETLISTS) $::env(FLAT_SDC)] {
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] parasitics.tcl]
 if {[catch {
-  foreach lib $libs {
-    read_liberty $lib
-  }
-  foreach netlist $::env(FLAT_NETLISTS) {
-    read_verilog $netlist
-  }
-  link_design hydrangea_acq
+  set parasitics [read_flat_design $libs $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_PARTITION_SPEF)]
 } message]} {
   fail "cannot read the design: $message"
-}
-
-# Parasitics of each level; a placed level has none and is timed with pin
-# loads alone, which the verdict line says.
-set parasitics {}
-foreach {level variable paths} {top FLAT_TOP_SPEF {{}} partition FLAT_PARTITION_SPEF {u_part0 u_part1 u_part2 u_part3}} {
-  set spef $::env($variable)
-  if {$spef eq ""} {
-    lappend parasitics "$level none"
-    continue
-  }
-  if {![file readable $spef]} {
-    fail "cannot read $spef"
-  }
-  foreach path $paths {
-    if {$path eq ""} {
-      read_spef $spef
-    } else {
-      read_spef -path $path $spef
-    }
-  }
-  lappend parasitics "$level extracted"
-}
-
-# Every loaded net of a level with parasitics must have them.
-source [file join [file dirname [info script]] parasitics.tcl]
-set bare_nets [unannotated_loaded_drivers]
-if {[lsearch $parasitics "* none"] < 0 && [llength $bare_nets] > 0} {
-  fail "[llength $bare_nets] loaded nets have no parasitics, such as [lrange $bare_nets 0 2]"
 }
 
 # The clock trees are built, so the SDC's port budgets count from the mean

@@ -23,43 +23,11 @@ foreach file [concat $libs $::env(SKEW_NETLISTS) $::env(SKEW_TOP_SDC) $::env(SKE
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] parasitics.tcl]
 if {[catch {
-  foreach lib $libs {
-    read_liberty $lib
-  }
-  foreach netlist $::env(SKEW_NETLISTS) {
-    read_verilog $netlist
-  }
-  link_design hydrangea_acq
+  set parasitics [read_flat_design $libs $::env(SKEW_NETLISTS) $::env(SKEW_TOP_SPEF) $::env(SKEW_PARTITION_SPEF)]
 } message]} {
   fail "cannot read the design: $message"
-}
-
-# Parasitics of each level; a placed level has none, which the verdict says.
-set parasitics {}
-foreach {level variable paths} {top SKEW_TOP_SPEF {{}} partition SKEW_PARTITION_SPEF {u_part0 u_part1 u_part2 u_part3}} {
-  set spef $::env($variable)
-  if {$spef eq ""} {
-    lappend parasitics "$level none"
-    continue
-  }
-  if {![file readable $spef]} {
-    fail "cannot read $spef"
-  }
-  foreach path $paths {
-    if {$path eq ""} {
-      read_spef $spef
-    } else {
-      read_spef -path $path $spef
-    }
-  }
-  lappend parasitics "$level extracted"
-}
-
-source [file join [file dirname [info script]] parasitics.tcl]
-set bare_nets [unannotated_loaded_drivers]
-if {[lsearch $parasitics "* none"] < 0 && [llength $bare_nets] > 0} {
-  fail "[llength $bare_nets] loaded nets have no parasitics, such as [lrange $bare_nets 0 2]"
 }
 
 # ----------------------------------------------------------------------------
