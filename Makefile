@@ -94,7 +94,7 @@ TOP_LEFS       := $(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(CONTEXT_SRAM)) $(PAR
         views-partition views-top chains check-route check-floorplan check-gds handoff pictures \
         equivalence early bench signoff ci clean
 
-all: handoff
+all: handoff eco-handoff spare-handoff
 
 # ----------------------------------------------------------------------------
 # Synthesis
