@@ -19,33 +19,34 @@ ports and registers are given in the specification and the interface
 document. This datasheet gives what the chip needs to place, connect, time,
 supply and test it.
 
-This is the datasheet of release 1.2. Its top is release 1.1's routed top
-after a functional ECO, and its partition is release 1.1's, whose layout is
-that of commit cfba88d, unchanged since release 1.0. Layout figures come from
-the ECO'd top that ``make eco-handoff`` builds, and sign-off figures from the
-sign-off command's whole runs on those layouts. The state of sign-off is in
-section 12.
+This is the datasheet of release 1.3, the block as it is handed over for
+tape-out. Its function is release 1.2's. Both levels now carry spare cells
+for fixes in metal alone (section 13), added by a scripted stage on each
+level's released routed database: release 1.1's partition, whose layout is
+that of commit cfba88d, and release 1.2's ECO'd top. Layout figures come from
+the release 1.3 layouts that ``make spare-handoff`` builds, and sign-off
+figures from the sign-off command's whole runs on them. The state of sign-off
+is in section 12, and section 11 lists what chip integration receives.
 
-Release 1.2 changes function only. A configuration transfer now waits while
-any lane reads the three configuration words, so that every visit reads one
-commit (section 6.3 of the specification), where release 1.1 could give one
-visit words of two commits. The pins, the outline, the supply taps, the
-partition and its views are release 1.1's, and the top's abstract equals
-release 1.1's in every pin shape. The table gives what chip integration takes
-again.
+The pins, the outline, the supply taps and the abstracts of both levels are
+those of release 1.2, and the partition's abstract equals release 1.1's byte
+for byte. The table gives what chip integration takes again.
 
 ======================== ====================================================
-View of hydrangea_acq    Release 1.2
+View of hydrangea_acq    Release 1.3
 ======================== ====================================================
-GDS, routed netlist      new: 74 cells added and 11 removed in the top region,
-                         no other cell moved but one buffer by one site
-timing model, SPEF       new, from the ECO'd layout; the same pins and number
-                         of arcs
+GDS, routed netlist      new: 45 spare groups (491 spare and 176 tie cells)
+                         in the top, 29 groups (319 and 116) in each
+                         partition; no cell of release 1.2 moved or removed
+timing model, SPEF       new, from the release 1.3 layouts; the same pins and
+                         arcs, the largest change at zero slew and load
+                         14.4 ps (smp_chan[0] setup, section 7)
 constraints by mode      new files, the same constraints
-scan chains              new: chains 2 and 6 are 4 flops longer (section 9)
-abstract (LEF)           new file: the same pins, with obstructions that
-                         follow the top's changed wires
-acq_partition views      release 1.1's, unchanged
+scan chains              release 1.2's; the spare flops are in no chain
+abstract (LEF)           new file, the same pins
+acq_partition views      new GDS, netlist, Liberty and SPEF, the Liberty
+                         within 2.8 ps of release 1.1's at zero slew and
+                         load; the abstract is release 1.1's byte for byte
 ======================== ====================================================
 
 2. Outline and neighbours
@@ -262,7 +263,43 @@ leaves out:
   can be tighter than the block
 * power, for which the power report gives the figures
 
-No check compares the model with a flat run of the routed block.
+The own check ``timing-model`` holds each view, of the top and of the
+partition, against a flat timing run of the routed layouts with the views'
+own boundary conditions: the same constraints and parasitics, zero slew at
+every input and the clock ports, and 0.020 pF on every output. At the top the
+flat run links the four partition netlists with their parasitics in place of
+the partition's view. It compares every input's setup and hold constraint
+and every output's clock-to-output, and a difference beyond 20 ps or 3% of
+the flat figure, whichever is larger, fails. On the release 1.3 layouts all
+6,843 arcs of the six views lie within it. The table gives the largest
+difference of each view.
+
+============== ====== ============ ============================== ===========
+Level          Corner Arcs         Largest difference (view less  Tolerance
+                                   flat)
+============== ====== ============ ============================== ===========
+acq_partition  slow   1,030        +3.1 ps, ctx_rsp_valid setup   20 ps
+acq_partition  typ    1,030        +2.3 ps, ctx_rsp_valid setup   20 ps
+acq_partition  fast   1,030        +1.4 ps, ctx_rsp_valid setup   20 ps
+hydrangea_acq  slow   1,251        +11.0 ps, ahb_hrdata[19]       149 ps
+                                   clock-to-output
+hydrangea_acq  typ    1,251        +7.6 ps, smp_chan[3] setup     20 ps
+hydrangea_acq  fast   1,251        +7.2 ps, smp_chan[3] setup     20 ps
+============== ====== ============ ============================== ===========
+
+The check compares one point of each table and leaves out output
+transitions, pin capacitances, design-rule limits and the clock pins' own
+arcs. A view written from the constraints with their driving cells came out
+byte for byte equal to the released one, since the layout tool leaves the
+clock port's driving cell out of the arcs, so the check was seen failing on a
+view written without the derates (678 arcs beyond the tolerance) and on the
+slow view read as the typical one (1,026 arcs).
+
+Against release 1.2's views, the arcs at zero slew and load moved by at most
+14.4 ps, on the setup constraint of smp_chan[0] and [1] at the slow corner.
+One net on that path, driven by u_capture._3918_, was routed again around a
+spare group and is 1 fF longer; the path keeps 3.43 ns of slack in the
+views' constraints.
 
 8. Supply
 =========
@@ -290,10 +327,10 @@ chip's supply to the taps.
 =========================================== ========= =========== ===========
 Full-load power                             mW        mA per rail mA at 1.25x
 =========================================== ========= =========== ===========
-power check, cells and SRAMs as reported    135.769   113.1       141.4
-power check, with the SRAM access count     138.911   115.8       144.7
+power check, cells and SRAMs as reported    135.780   113.2       141.4
+power check, with the SRAM access count     138.922   115.8       144.7
 (estimate)
-sign-off command, top                       172.395   143.7       179.6
+sign-off command, top                       172.405   143.7       179.6
 sign-off command, with the SRAM access      175.440   146.2       182.8
 count in place of its SRAM figure
 (estimate, release 1.1's layout)
@@ -313,6 +350,27 @@ on its own reading), as the power report, section 5, gives. These figures
 take all six taps of a rail as one ideal source. The chip's drop from its
 supply to the taps adds to them, and the taps of one rail must be held at
 the same voltage, since unequal taps were not analysed.
+
+The grids' current density was checked at 1.25 times full load, with the IR
+check's workload and the SRAMs' counted access power, by the own check
+``current-density``. Every metal piece and via of every supply net is held
+against the DC limit of its layer in the technology LEF, per um of width or
+per cut, and a rail piece that cells tap along its length is judged at a
+bound on its peak current, not at its mean. The table gives the worst ratio
+of each level, and no layer exceeds 0.30 of its limit.
+
+============== ===== ========= ======= ===================== ================
+Level          Net   Layer     Ratio   Place (x, y in um)    Next layer
+============== ===== ========= ======= ===================== ================
+acq_partition  VDD   Metal1    0.182   323.36, 464.94        Metal5, 0.031
+acq_partition  VSS   Metal1    0.196   293.56, 461.16        Metal5, 0.028
+hydrangea_acq  VDD   Metal1    0.295   2439.68, 548.10       Metal5, 0.203
+hydrangea_acq  VSS   Metal1    0.259   2523.28, 332.64       TopVia1, 0.211
+============== ===== ========= ======= ===================== ================
+
+The limits are the LEF's average DC figures, without a temperature derating
+to the slow corner's 125 C, and no AC or peak limit and no signal net was
+judged.
 
 9. Test
 =======
@@ -345,6 +403,20 @@ partitions' reset registers), scan_in[7:0] and scan_out[7:0]. Each
 partition's reset register is kept out of the chains. The hand-off gives
 every chain's elements in shift order in ``scan_chains.txt``.
 
+In mode shift the chains cross between the clk and hclk trees only through
+lockup latches, which launch half a shift period before the capturing edge.
+The block therefore tolerates skew between its clk and hclk ports of up to
+16.6 ns with clk later and 16.9 ns with hclk later at the slow corner, and
+17.9 ns and 18.2 ns at the fast corner, on top of the shift constraints' own
+1.2 ns setup and 0.05 ns hold uncertainty at the 40 ns shift period. The own
+check ``shift-skew`` takes these figures from the shift mode's paths between
+the two clocks on the routed layouts, and confirms each by timing again with
+the later clock delayed by the figure and by 1 ps more. The binding paths are
+setup checks of lockup hops: scan_lockup_1_clk to u_ahb_regs.settle_q[2]
+with clk later, and scan_lockup_0 to u_part0's cap_data_q[27] with hclk
+later. The partition has one clock in mode shift. The spare flops are in no
+chain.
+
 10. Layers
 ==========
 
@@ -371,15 +443,57 @@ TopMetal2  six supply taps per rail                   all but the tap sites
 The abstract obstructs Metal1 to TopMetal1 shape by shape, and its gaps are
 not kept for the chip's wires.
 
+The block carries no metal or active fill of its own, and leaves the kit's
+density rules to the chip's fill. The kit's full DRC deck with its extra and
+density rules, run on both levels' release 1.3 GDS (section 12), finds no
+marker but those of the minimum-density rules. The table gives each, from the
+deck's markers: the block's density, the rule's limit and the share that the
+chip's fill must add. The global rules (.j, .c, AFil.g) are over the level's
+whole outline, and the window rules (Fil.h) give the emptiest 800 x 800 um
+window of the level. The top's figures count the partitions' shapes, which
+its deck reads as black boxes for every other rule.
+
+============== ========= ========= ========= ========== ========
+Level          Rule      Measured  Limit     Fill adds  Markers
+============== ========= ========= ========= ========== ========
+acq_partition  AFil.g    32.08%    35% min   2.92       1
+acq_partition  M1.j      28.23%    35% min   6.77       1
+acq_partition  M2.j      14.55%    35% min   20.45      1
+acq_partition  M3.j      17.61%    35% min   17.39      1
+acq_partition  M4.j      16.25%    35% min   18.75      1
+acq_partition  M5.j      8.72%     35% min   26.28      1
+acq_partition  TM1.c     10.35%    25% min   14.65      1
+acq_partition  TM2.c     0.00%     25% min   25.00      1
+acq_partition  M2Fil.h   10.44%    25% min   14.56      6
+acq_partition  M3Fil.h   13.82%    25% min   11.18      6
+acq_partition  M4Fil.h   8.96%     25% min   16.04      6
+acq_partition  M5Fil.h   7.81%     25% min   17.19      6
+hydrangea_acq  AFil.g    32.12%    35% min   2.88       1
+hydrangea_acq  M1.j      27.87%    35% min   7.13       1
+hydrangea_acq  M2.j      14.66%    35% min   20.34      1
+hydrangea_acq  M3.j      17.98%    35% min   17.02      1
+hydrangea_acq  M4.j      17.44%    35% min   17.56      1
+hydrangea_acq  M5.j      12.94%    35% min   22.06      1
+hydrangea_acq  TM1.c     16.08%    25% min   8.92       1
+hydrangea_acq  TM2.c     0.03%     25% min   24.97      1
+hydrangea_acq  M2Fil.h   10.02%    25% min   14.98      39
+hydrangea_acq  M3Fil.h   12.84%    25% min   12.16      37
+hydrangea_acq  M4Fil.h   8.83%     25% min   16.17      34
+hydrangea_acq  M5Fil.h   8.01%     25% min   16.99      38
+============== ========= ========= ========= ========== ========
+
+Every maximum-density rule passes: Activ 32.1% against 55%, Metal1 to Metal5
+at most 27.9% against 60%, and TopMetal1 16.1% against 70%, as the top's
+deck gives them. GatPoly is 20.0% against its minimum of 15%.
+
 11. Views
 =========
 
-``make eco-handoff`` gathers release 1.2's views, one folder a level under
-``build/flow/handoff_1_2``: the ECO'd top's, and the partition's from
-release 1.1's layout. ``make handoff`` gathers release 1.1's under
-``build/flow/handoff``. Each builds the views, the chain lists and the check
-of the GDS's cells first, if they are out of date. The table gives the files
-of ``hydrangea_acq``, and the partition's folder holds the same files.
+``make spare-handoff`` gathers release 1.3's hand-off, one folder a level
+under ``build/flow/handoff_1_3``, after building the views, the chain lists
+and the GDS and view checks if they are out of date. This is the list that
+chip integration receives. Both folders hold the same files, and the table
+gives those of ``hydrangea_acq``.
 
 =============================== ==============================================
 File                            Content
@@ -387,56 +501,105 @@ File                            Content
 hydrangea_acq.gds               merged GDS, single top cell hydrangea_acq,
                                 with the partition and SRAM layouts
 hydrangea_acq.lef               abstract
-hydrangea_acq.v                 routed netlist
+hydrangea_acq.v                 routed netlist, spare and tie cells included
 hydrangea_acq_CORNER.lib        timing model, slow, typ and fast
 hydrangea_acq_CORNER.spef       parasitics, slow, typ and fast
 hydrangea_acq.func.sdc,         constraints by mode
 hydrangea_acq.shift.sdc
 scan_chains.txt                 chain elements in shift order
+groups.tsv                      spare groups: centre, spare and tie cells
 =============================== ==============================================
 
 The constraints of each mode are written by the timer from the routed
 block, with every budget's reference spelled out as the clock pin of the
 port register that the sign-off command's helper ``at_mean_arrival`` picks
-for the mean arrival at the port registers. They source nothing, so a chip flow reads them as they are.
-The release run's ``make signoff`` gathered the hand-off folder from the
-final layouts.
+for the mean arrival at the port registers. They source nothing, so a chip
+flow reads them as they are. ``make eco-handoff`` and ``make handoff`` still
+gather releases 1.2 and 1.1 under ``build/flow/handoff_1_2`` and
+``build/flow/handoff``.
+
+The checks below read these GDS files, whose checksums ``make
+spare-handoff`` writes to ``gds.sha256`` in the hand-off folder.
+
+============== ================================================================
+GDS            SHA-256
+============== ================================================================
+acq_partition  50dd10d62b6abcd7b0fe9aba6fc267bec637da5b4213b6510d020353a99e51d6
+hydrangea_acq  57a1e0475a9caebb1bd3a59aa892d53e2044cc31a5b7332a11e5bcf291f9594e
+============== ================================================================
+
+The table gives what was run on the release 1.3 views and what was not.
+
+============================== ================================================
+Run                            On
+============================== ================================================
+sign-off command, whole        both levels under the release 1.3
+                               configurations (section 12): equivalence with
+                               the synthesized netlists and the RTL, frozen
+                               layout, placement, routing, antennas, DRC with
+                               the kit's main rules, LVS, timing in both
+                               modes at three
+                               corners, power, IR drop, the bench on the RTL
+                               and on the netlists
+full DRC deck                  both GDS files with the kit's extra and density
+                               rules (section 10)
+equivalence                    both routed netlists against their RTL, the
+                               top's against the patched RTL
+own checks                     power ratios, gating share, IR drop, flat
+                               timing, reset, scan flush, floorplan figures,
+                               drawing grid, NWell rules on the merged GDS,
+                               trace comparison, spare groups, current
+                               density, timing model, shift skew, STATUS
+                               after COMMIT
+not run                        a chip-level timing or DRC run with the block
+                               placed; the kit's run_lvs.py on the merged
+                               GDS (the sign-off command's LVS reads it); AC
+                               and peak current limits; glitch power
+============================== ================================================
 
 12. Sign-off state
 ==================
 
-Both levels are signed off. The table gives the whole runs on the final
-layouts, each with ``--record``, and the release run, whose run record gives
-its verdict lines and time.
+Both levels are signed off. The table gives the whole runs on the release
+1.3 layouts, each with ``--record``, the full-deck DRC runs, and the earlier
+releases' release runs, whose run records give their verdict lines and
+times.
 
-============== ==================================== ============= ==========
+============== ==================================== ============= ============
 Level          Run                                  Verdict       Open
-============== ==================================== ============= ==========
-acq_partition  layouts of 28e2542, ``--record``     SIGNOFF PASS  none
-hydrangea_acq  ECO'd layout of 721f0a9 under the    SIGNOFF PASS  none
-               ECO's configuration, ``--record``
+============== ==================================== ============= ============
+acq_partition  release 1.3 layout of c0f716d,       SIGNOFF PASS  none
+               ``--record``
+hydrangea_acq  release 1.3 layout of c0f716d,       SIGNOFF PASS  none
+               ``--record``
+acq_partition  full deck, ``--only drc``            drc open      minimum
+                                                                  density
+hydrangea_acq  full deck, ``--only drc``            drc failed    minimum
+                                                    on minimum    density
+                                                    density only
 both           release 1.2, commit 30cf8d5          SIGNOFF PASS  none
-               (``make signoff`` with ``--release``
-               from a clean clone)
 both           release 1.1, commit a7bcdf5          SIGNOFF PASS  none
 both           release 1.0, commit f95d722          SIGNOFF PASS  none
-============== ==================================== ============= ==========
+============== ==================================== ============= ============
 
-Setup is +0.269 ns and hold +0.083 ns at the top, +0.382 ns and +0.046 ns in
-the partition, and the project's flat timing across the hierarchy gives
-+0.257 ns (setup, slow corner) and +0.068 ns (hold, fast corner). The top's
-DRC takes each partition as a black box; the project's run of the kit's
-NWell rules on the whole merged GDS finds no marker either.
+The top's full-deck run ended before the minimum-density rules were listed
+as open, and the partition's second run, with them listed, ends with drc
+open. Section 10 gives those rules' figures.
+
+Setup is +0.284 ns and hold +0.083 ns at the top, +0.382 ns and +0.046 ns
+in the partition, and the project's flat timing across the hierarchy gives
++0.256 ns (setup, slow corner) and +0.068 ns (hold, fast corner). The top's
+DRC takes each partition as a black box; the partition's own runs check it,
+and the project's run of the kit's NWell rules on the whole merged GDS finds
+no marker either. A release run leaves the kit's extra DRC rules out above
+10,000 cells; the full-deck runs above ran them on the same GDS files.
 
 The following were not checked:
 
-* the kit's extra DRC rules at the top, which the sign-off command leaves out
-  above 10,000 cells, and metal density at both levels
-* current density in the supply grid
-* crossings in mode shift, and glitch power
-* the Liberty views against a flat timing run of the routed block
+* crossings in mode shift beyond the skew of section 9, and glitch power
 * the chip-level keep-out of section 2, which no chip layout has tried
-* the skew between the clk and hclk ports that mode shift tolerates
+* AC and peak current limits of the grids, and current density on signal
+  nets
 
 13. Spare cells
 ===============
@@ -454,9 +617,16 @@ spare_NN_KIND_K and their tie cells spare_NN_tie_K, and each level's hand-off
 folder lists the groups in ``groups.tsv``.
 
 Every register of a level has a group centre within 200 um, and every cell of
-a group lies within 60 um of its centre. The table gives the groups by level
-and region, with each centre in the level's own frame, from the release 1.3
-layouts.
+a group lies within 60 um of its centre. The picture shows the partition in
+its own frame, with its groups marked.
+
+.. image:: images/acq_partition_spares.png
+   :width: 60%
+   :alt: the partition with its 29 spare groups marked among the lane logic,
+         the lane-buffer SRAMs along the north and south edges
+
+The table gives the groups by level and region, with each centre in the
+level's own frame, from the release 1.3 layouts.
 
 ============== ==================== ====== ====== ==================================================
 Level          Region               Groups Cells  Groups and centres (x y in um)

@@ -36,6 +36,9 @@ top, data enables            4528efa ECO           +0.158    0.000     +0.112   
 top, release 1.1 layout      28e2542 ECO           +0.256    0.000     +0.112    72       0     600,236
 top, release 1.2 ECO, first  n/a     ECO           +0.257    0.000     +0.112    n/a      0     n/a
 top, release 1.2 ECO         721f0a9 ECO           +0.257    0.000     +0.112    n/a      0     601,221
+partition, release 1.3       c0f716d spare stage   +0.352    0.000     +0.068    n/a      0     561,098
+spares
+top, release 1.3 spares      c0f716d spare stage   +0.256    0.000     +0.112    n/a      0     608,940
 ============================ ======= ============= ========= ========= ========= ======== ===== ============
 
 The partition's final layout is that of cfba88d: the clean build of 4afecf0
@@ -48,7 +51,9 @@ the ECO, whose final DEFs were not kept. The first release 1.2 ECO ran on the fl
 committed in 721f0a9, and failed sign-off's electrical check on two clock leaves with a
 fanout of 10, and its area was not kept. Both release 1.2 rows are the
 functional ECO with the released sizing ECO after it, whose global route is
-incremental and reports no overflow.
+incremental and reports no overflow. The release 1.3 rows give the spare
+stage's own slack at the corners' capacitance after the tie nets were routed,
+and the sign-off command's cell area.
 Synthesis slack is the
 synthesis tool's own figure with ideal clocks and fan-out wire loads before
 any repair. Hold before the clock tree is not repaired and is listed only for
@@ -83,6 +88,10 @@ reference.
 * release_1_2: the fault of a visit that reads two commits, the rule, the
   patch and its cones, the functional ECO on release 1.1's routed top, its
   frozen figures and goals, and the figures before and after.
+* release_1_3: the spare plan and stages of both levels, what failed on the
+  way, the frozen figures against the goals, the full-deck DRC runs, the
+  current-density, timing-model and shift-skew checks, STATUS after COMMIT,
+  and the release run.
 
 The sign-off command's figures of each whole run with ``--record`` stand in
 ``signoff.csv``.

@@ -20,6 +20,27 @@ acq_partition,setup_slack_ns,0.382339
 acq_partition,synth_cells,29075
 acq_partition,timed_endpoints,19896
 acq_partition,wire_length_um,1.65466e+06
+acq_partition_1_3,bench_cycles_per_lane_symbol,48.41
+acq_partition_1_3,bench_idle_end_ns,200456
+acq_partition_1_3,bench_idle_start_ns,76072.5
+acq_partition_1_3,bench_lane_cycles_per_symbol_worst,48.41
+acq_partition_1_3,bench_partial_cycles_per_symbol,24.33
+acq_partition_1_3,bench_partial_end_ns,291669
+acq_partition_1_3,bench_partial_start_ns,58301.1
+acq_partition_1_3,bench_workload_end_ns,330634
+acq_partition_1_3,bench_workload_start_ns,50613.1
+acq_partition_1_3,cell_area_um2,561098
+acq_partition_1_3,core_area_um2,921055
+acq_partition_1_3,die_area_um2,1.40761e+06
+acq_partition_1_3,excepted_endpoints,0
+acq_partition_1_3,exceptions,5
+acq_partition_1_3,hold_slack_ns,0.04607
+acq_partition_1_3,period_ns,7.773
+acq_partition_1_3,power_mw,39.1209
+acq_partition_1_3,setup_slack_ns,0.38229
+acq_partition_1_3,synth_cells,29075
+acq_partition_1_3,timed_endpoints,19896
+acq_partition_1_3,wire_length_um,1.65851e+06
 hydrangea_acq,bench_cycles_per_lane_symbol,48.41
 hydrangea_acq,bench_idle_end_ns,200456
 hydrangea_acq,bench_idle_start_ns,76072.5
@@ -43,6 +64,29 @@ hydrangea_acq,setup_slack_ns,0.267824
 hydrangea_acq,synth_cells,23007
 hydrangea_acq,timed_endpoints,26220
 hydrangea_acq,wire_length_um,4.29038e+06
+hydrangea_acq_1_3,bench_cycles_per_lane_symbol,48.41
+hydrangea_acq_1_3,bench_idle_end_ns,200456
+hydrangea_acq_1_3,bench_idle_start_ns,76072.5
+hydrangea_acq_1_3,bench_lane_cycles_per_symbol_worst,48.41
+hydrangea_acq_1_3,bench_partial_cycles_per_symbol,24.33
+hydrangea_acq_1_3,bench_partial_end_ns,291669
+hydrangea_acq_1_3,bench_partial_start_ns,58301.1
+hydrangea_acq_1_3,bench_workload_end_ns,330634
+hydrangea_acq_1_3,bench_workload_start_ns,50613.1
+hydrangea_acq_1_3,cell_area_um2,608940
+hydrangea_acq_1_3,core_area_um2,5.72911e+06
+hydrangea_acq_1_3,die_area_um2,7.40711e+06
+hydrangea_acq_1_3,die_aspect,4
+hydrangea_acq_1_3,excepted_endpoints,1888
+hydrangea_acq_1_3,exceptions,14
+hydrangea_acq_1_3,hold_slack_ns,0.083092
+hydrangea_acq_1_3,max_delays_ns,7.773
+hydrangea_acq_1_3,period_ns,7.773
+hydrangea_acq_1_3,power_mw,172.405
+hydrangea_acq_1_3,setup_slack_ns,0.284169
+hydrangea_acq_1_3,synth_cells,23572
+hydrangea_acq_1_3,timed_endpoints,26260
+hydrangea_acq_1_3,wire_length_um,4.3025e+06
 hydrangea_acq_eco,bench_cycles_per_lane_symbol,48.41
 hydrangea_acq_eco,bench_idle_end_ns,200456
 hydrangea_acq_eco,bench_idle_start_ns,76072.5
