@@ -28,9 +28,11 @@ the release 1.3 layouts that ``make spare-handoff`` builds, and sign-off
 figures from the sign-off command's whole runs on them. The state of sign-off
 is in section 12, and section 11 lists what chip integration receives.
 
-The pins, the outline, the supply taps and the abstracts of both levels are
-those of release 1.2, and the partition's abstract equals release 1.1's byte
-for byte. The table gives what chip integration takes again.
+The pins, the outline and the supply taps of both levels are those of
+release 1.2. The top's abstract has release 1.2's pin shapes, and its
+obstructions follow the new and moved wires; the partition's abstract equals
+release 1.1's byte for byte. The table gives what chip integration takes
+again.
 
 ======================== ====================================================
 View of hydrangea_acq    Release 1.3
@@ -43,7 +45,8 @@ timing model, SPEF       new, from the release 1.3 layouts; the same pins and
                          14.4 ps (smp_chan[0] setup, section 7)
 constraints by mode      new files, the same constraints
 scan chains              release 1.2's; the spare flops are in no chain
-abstract (LEF)           new file, the same pins
+abstract (LEF)           new file: the same pins, obstructions that follow
+                         the new wires
 acq_partition views      new GDS, netlist, Liberty and SPEF, the Liberty
                          within 2.8 ps of release 1.1's at zero slew and
                          load; the abstract is release 1.1's byte for byte

@@ -1007,3 +1007,8 @@ routed net keeps its wires, apart from signal nets whose Metal1 or Metal2
 would shut a new cell's pins in. Clock nets and the nets at a level's pins are
 never moved, and the sites under their lower wires are kept free of new
 cells.
+
+A spare flop is an instance named spare_* whose clock pin is tied through a
+tie cell. It is no part of the function, so the share of flops behind a
+clock gate (section 13) leaves it out and counts it apart. A spare flop that
+a fix wires to a clock counts again.
