@@ -564,8 +564,8 @@ not run                        a chip-level timing or DRC run with the block
 ==================
 
 Both levels are signed off. The table gives the whole runs on the release
-1.3 layouts, each with ``--record``, the full-deck DRC runs, and the earlier
-releases' release runs, whose run records give their verdict lines and
+1.3 layouts, each with ``--record``, the full-deck DRC runs, and each
+release's release run, whose run records give their verdict lines and
 times.
 
 ============== ==================================== ============= ============
@@ -577,17 +577,19 @@ hydrangea_acq  release 1.3 layout of c0f716d,       SIGNOFF PASS  none
                ``--record``
 acq_partition  full deck, ``--only drc``            drc open      minimum
                                                                   density
-hydrangea_acq  full deck, ``--only drc``            drc failed    minimum
-                                                    on minimum    density
-                                                    density only
+hydrangea_acq  full deck, ``--only drc``            drc open      minimum
+                                                                  density
+both           release 1.3, commit b264d4e          SIGNOFF PASS  minimum
+               (``make signoff`` with ``--release``               density,
+               from a clean clone)                                full deck
 both           release 1.2, commit 30cf8d5          SIGNOFF PASS  none
 both           release 1.1, commit a7bcdf5          SIGNOFF PASS  none
 both           release 1.0, commit f95d722          SIGNOFF PASS  none
 ============== ==================================== ============= ============
 
-The top's full-deck run ended before the minimum-density rules were listed
-as open, and the partition's second run, with them listed, ends with drc
-open. Section 10 gives those rules' figures.
+Each level's full-deck run was made twice on the same GDS, before and after
+the minimum-density rules were listed as open; the second runs end with drc
+open and those rules alone. Section 10 gives their figures.
 
 Setup is +0.284 ns and hold +0.083 ns at the top, +0.382 ns and +0.046 ns
 in the partition, and the project's flat timing across the hierarchy gives

@@ -151,7 +151,9 @@ Each level's release 1.3 GDS went through the kit's main, extra and density
 rules in a run of its own, ``signoff run signoff/LEVEL_1_3_deck.toml --only
 drc`` with its own output folder, outside CI and the release run. The runs
 read the GDS files whose checksums the hand-off gives (the datasheet,
-section 11). The verdict lines:
+section 11). Each level ran twice on the same GDS. The first runs, before
+``signoff/pending`` listed the minimum-density rules, gave these verdict
+lines:
 
 .. code-block:: text
 
@@ -169,10 +171,12 @@ M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c. Every other rule of the
 three decks left no marker: the main rules' front and back ends, the wells,
 the six parts of the extra rules and every maximum-density rule. The block
 carries no fill, so these rules are the chip's fill's to meet, and
-``signoff/pending`` lists them for the two deck configurations. The datasheet,
-section 10, gives each level's density per layer and what the fill must add.
-The same runs on release 1.1's partition and release 1.2's top, before the
-spare stages, found the same rules and nothing else.
+``signoff/pending`` lists them for the two deck configurations. The second
+runs, with those rows, end ``OPEN  drc  3 of 15 items passed`` in 926 s and
+1,498 s, with all twelve items open. The datasheet, section 10, gives each
+level's density per layer and what the fill must add. The same decks on
+release 1.1's partition and release 1.2's top, before the spare stages,
+found the same rules and nothing else.
 
 The decks' own times, in seconds:
 
@@ -184,7 +188,8 @@ back      145       188
 wells     77        148
 extra0-5  588 max   760 max six parts side by side
 density   238       1,359
-whole run 812       1,594   with the copy and the hold to the database
+whole run 812, 926  1,594,  first and second run, with the copy and
+                    1,498   the hold to the database
 ========= ========= ======= =====
 
 6. Current density, timing model and shift skew
@@ -320,3 +325,33 @@ the difference at sign-off was not traced.
   21 steps in 18 minutes 30 seconds, the benches 1,110 s of it beside the
   layout steps. Its spare stages gave the same DEF, netlist and GDS files as
   those that every check above read.
+
+10. Release run
+===============
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of b264d4e beside
+the lock folder ended with exit 0 in 53 minutes 19 seconds (04:44:25 to
+05:37:44). It rebuilt release 1.1's partition and top, passed both start
+checks of the spare stages (every checksum OK), ran release 1.2's ECO and
+both spare stages, and gave the same DEF, netlist and GDS files as the
+layouts that every check above read; the hand-off's ``gds.sha256``:
+
+.. code-block:: text
+
+   50dd10d62b6abcd7b0fe9aba6fc267bec637da5b4213b6510d020353a99e51d6  acq_partition/acq_partition.gds
+   57a1e0475a9caebb1bd3a59aa892d53e2044cc31a5b7332a11e5bcf291f9594e  hydrangea_acq/hydrangea_acq.gds
+
+Its verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_partition_1_3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hydrangea_acq_1_3: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PARTIAL hydrangea_acq_eco_window (not signed off): 5 passed; not run: ...
+
+The lock, frozen, goals and record checks passed at both levels, and the
+top's levels check read the partition's run of the same clone. The release
+bars leave the kit's extra DRC rules out at both levels; the full-deck runs
+of section 5 ran them on the same GDS files. The window configuration passed
+its lock, design, bench, gatesim and fault checks, and all 15 own checks
+passed on the release 1.3 layouts with release 1.3's targets.
