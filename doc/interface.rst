@@ -132,9 +132,10 @@ Address Name          Type Fields (default after hresetn)
 0x000   ID            RO   [31:0] 0x48414351
 0x004   CTRL          RW   [0] ENABLE (0)
 0x008   COMMIT        WO   writing 1 to [0] commits the configuration; reads 0
-0x00C   STATUS        RO   [0] COMMITTED, [1] TRANSFER (a configuration transfer is in
-                           flight), [2] ENGINE_RESET (synchronized rst_n is active),
-                           [3] ENGINE_CONFIGURED (the engine holds a valid configuration)
+0x00C   STATUS        RO   [0] COMMITTED, [1] TRANSFER (a commit or a configuration
+                           transfer is in flight), [2] ENGINE_RESET (synchronized rst_n
+                           is active), [3] ENGINE_CONFIGURED (the engine holds a valid
+                           configuration)
 0x010   STEP          RW   [4:0] MU_CMA (11), [12:8] MU_MMA (12)
 0x014   CMA_R2        RW   [19:0] (94871)
 0x018   MMA_R2        RW   [19:0] (60880)
@@ -167,10 +168,11 @@ snapshot and reset to 0 with hresetn until the first snapshot arrives.
 =====================
 
 The table below gives the outcome wherever two requests can meet on one
-address or resource. The outcomes of a COMMIT with STATUS reads or further
-writes were measured by the directed bench status-commit on release 1.2's
-RTL, and the integration datasheet gives the software rule that follows from
-them.
+address or resource. The outcomes of a COMMIT with STATUS reads are those of
+release 1.4, whose rule the specification gives in section 6.5. Release 1.3
+and earlier read TRANSFER as shown in the integration datasheet's erratum. The
+outcomes were measured by the directed bench status-commit on the RTL of each
+release.
 
 ===================================== ==========================================================
 Requests                              Outcome
@@ -179,36 +181,36 @@ AHB write, then read of the same      the read returns the written value (the wr
 register in the next transfer         effect at the end of its data phase)
 COMMIT while a transfer is in flight  the commit is held and copies the working registers
                                       when the transfer has ended
-COMMIT, then STATUS reads with no     TRANSFER reads 0 in the two data phases after the
+COMMIT, then STATUS reads with no     TRANSFER reads 1 from the first data phase after the
 transfer in flight                    COMMIT's, while the working registers are copied and the
-                                      request is raised, and the engine still runs the previous
-                                      set. TRANSFER reads 1 from the third data phase until the
-                                      engine has loaded the commit and the handshake is idle
-                                      again (7 or 8 data phases without a hold). COMMITTED reads
-                                      1 from the second data phase
-COMMIT while a transfer is in flight, TRANSFER reads 1 until that transfer ends, then 0 for
-then STATUS reads                     exactly two hclk cycles, in which the held COMMIT copies
-                                      the working registers and raises its request, then 1 for
-                                      the COMMIT's own transfer
-COMMIT within 8 hclk cycles after     the COMMIT is held with TRANSFER and COMMITTED at 0. It
-hresetn is released, then STATUS      copies the working registers at the ninth rising hclk edge
-reads                                 after the release, or later while TRANSFER reads 1 for a
-                                      transfer that hresetn cut, and COMMITTED reads 1 from the
-                                      next cycle and TRANSFER one cycle after that
+                                      request is raised, until the engine has loaded the commit
+                                      and the handshake is idle again. COMMITTED reads 1 from
+                                      the second data phase
+COMMIT while a transfer is in flight, TRANSFER reads 1 until the COMMIT's own transfer has
+then STATUS reads                     ended, with no 0 between that transfer and the one in
+                                      flight
+COMMIT within 8 hclk cycles after     the COMMIT is held with COMMITTED at 0 and TRANSFER at 1.
+hresetn is released, then STATUS      It copies the working registers at the ninth rising hclk
+reads                                 edge after the release, or later while a transfer that
+                                      hresetn cut still shows its acknowledge, and COMMITTED
+                                      reads 1 from the next cycle. TRANSFER stays 1 until the
+                                      COMMIT's own transfer has ended
 COMMIT in the data phase after        the two COMMITs merge into one transfer, which carries the
 another COMMIT's, with no transfer in working registers as they stand at the end of the second
 flight                                COMMIT's data phase. A register written in the next data
-                                      phase is not taken
-configuration writes after a COMMIT   a write whose data phase comes while TRANSFER reads 1 is
-that is held behind a transfer        taken by the held COMMIT and reaches the engine with no
-                                      COMMIT of its own. Of three writes back to back after a
-                                      second COMMIT without a hold, all were taken with that
-                                      COMMIT 2 to 6 hclk cycles after the first, some with 7 to
-                                      9 cycles and none from 10 cycles
+                                      phase is not taken. TRANSFER reads 1 from the data phase
+                                      after the first COMMIT's until that transfer has ended
+configuration writes after a COMMIT   a write whose data phase comes before the held COMMIT
+that is held behind a transfer        has copied the working registers is taken by that COMMIT,
+                                      while TRANSFER reads 1, and reaches the engine with no
+                                      COMMIT of its own. Software writes the next set only once
+                                      TRANSFER has read 0
 configuration writes after a COMMIT   a write that ends by the eighth rising hclk edge after the
 held in the 8 cycles after hresetn    release is taken by the COMMIT
 COMMIT and rst_n together             the engine takes either the previous or the new
                                       committed set whole, never a mixture
+                                      from release 1.4, TRANSFER stays 1 until the engine has
+                                      loaded its set after the release
 a configuration transfer and a lane's the transfer's load waits until no lane's read window
 reads of configuration words 0 to 2   is open, at most 128 clk cycles; each visit reads the
                                       last commit loaded before its word 0 is sampled, and

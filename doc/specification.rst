@@ -527,6 +527,82 @@ channel states and its flags into a snapshot on each request edge, and the hclk
 side loads its status registers from the snapshot while the acknowledge is
 high. Status registers are therefore at most about 20 hclk cycles old.
 
+6.5 Transfer status
+-------------------
+
+From release 1.4, STATUS.TRANSFER shows a commit from the data phase after the
+COMMIT's own until the engine has loaded the set that this commit copied. It
+reads 1 in every one of those data phases and then stays 1 until the
+handshake is idle again, so software that has seen it read 0 after a COMMIT
+knows that the engine holds the committed set, and that every later visit
+reads it (section 6.3). In release 1.3 and earlier it read 1 only while
+cfg_req or the synchronized cfg_ack was 1, and missed a commit that waited to
+be copied or to raise its request.
+
+The hclk side holds every state of a commit in a register of its own. The
+four below are ORed on the read path alone, and no register is added.
+
+================== ============================================================
+Register           Holds from, until
+================== ============================================================
+commit_pending_q   the end of the COMMIT's data phase, until the working
+                   registers are copied
+transfer_due_q     the copy, until cfg_req rises
+cfg_req_q          its rise, until the synchronized cfg_ack is seen at 1
+cfg_ack_sync       the synchronized cfg_ack, which rises after the load,
+                   until it is seen at 0 again
+================== ============================================================
+
+Each register rises at the edge at which the one above it falls, or while it
+is still 1, so the OR has no gap. A second commit while any of them is 1
+sets commit_pending_q again, and the engine's load of its set ends the run of
+1. The clk side raises cfg_ack at the edge that loads the set, so the load
+comes before cfg_ack_sync rises and well before TRANSFER falls.
+
+The table gives what TRANSFER reads in each case of the interface's table of
+requests that meet. Data phases are counted from the COMMIT's own.
+
+=========================== ==================================================
+Case                        STATUS.TRANSFER
+=========================== ==================================================
+COMMIT with no transfer in  1 from data phase 1 until the handshake is idle
+flight                      after the load
+COMMIT while a transfer is  1 through the transfer in flight, the held
+in flight                   commit's copy and request, and its own transfer
+COMMIT in the first cycle   1 from data phase 1, through the 8 settle cycles
+after hresetn               and the commit's own transfer
+two COMMITs one hclk cycle  1 from the data phase after the first COMMIT's
+apart                       until the merged set is loaded
+load held by a lane's read  1 while the load waits, at most 128 clk cycles
+window                      more
+transfer pulled after       1 from the edge after the pull's cfg_req rises
+rst_n                       until the pulled set is loaded and the handshake
+                            is idle
+=========================== ==================================================
+
+A reset of either domain alone is covered as follows.
+
+=========== ===================================================================
+Reset       STATUS.TRANSFER
+=========== ===================================================================
+hresetn     While hresetn is asserted the slave has no data phase, and ahb_hrdata
+alone       is 0. A commit whose set has not been loaded is dropped with
+            STATUS.COMMITTED, and the engine keeps the set that it last loaded.
+            After the release TRANSFER reads 1 only while the synchronized
+            cfg_ack of a transfer that hresetn cut is still 1, at most 6 hclk
+            cycles, and then 0 until the next COMMIT, which follows the rule
+            above.
+rst_n alone A transfer in flight stays in flight, with TRANSFER at 1, until the
+            engine loads after the release. If STATUS.COMMITTED is 1 and no
+            transfer is in flight, the hclk side raises cfg_req for the pull
+            within 4 hclk cycles of the reset's assertion, and TRANSFER reads
+            1 from then until the engine has loaded that set after the
+            release. If the reset cuts a transfer whose set was loaded and
+            whose cfg_ack is still 1, TRANSFER may read 0 for up to 3 hclk
+            cycles before the pull raises cfg_req. With STATUS.COMMITTED at 0
+            nothing is pulled and TRANSFER reads 0.
+=========== ===================================================================
+
 7. Convergence check and result frames
 ======================================
 
