@@ -61,6 +61,7 @@ include tools/tools.mk
 include scripts/own.mk
 include eco/eco.mk
 include spare/spare.mk
+include metal/metal.mk
 include scripts/timing_model.mk
 include scripts/shift_skew.mk
 include scripts/current_density.mk
