@@ -1014,6 +1014,41 @@ mutants                         26 of 30 and 16 of 20 by the top bench alone,
                                 at both levels
 =============================== ==============================================
 
+Release 1.4 corrects STATUS.TRANSFER (section 6.5) by a metal-only ECO of
+release 1.3's routed top (section 15). Its partition is release 1.3's, and
+its targets are these.
+
+=============================== ==============================================
+Target of release 1.4           Value
+=============================== ==============================================
+sign-off                        SIGNOFF PASS at both levels in both modes,
+                                the partition under release 1.3's
+                                configuration and the top under release
+                                1.4's, with its frozen table and goals met
+transfer rule                   the bench run transfer_rule fails on release
+                                1.3's RTL and passes on release 1.4's RTL,
+                                its synthesized netlist and the ECO'd netlist
+masks                           only Metal1 to Metal4 and Via1 to Via3 differ
+                                from release 1.3's top
+setup and hold                  at least +0.15 ns and +0.04 ns at both levels
+                                and in the flat check, and the AHB port
+                                budget met on the changed path
+idle and partial load           at most 10% and 33% of full load
+flops behind a clock gate       at least 97%, spare flops counted apart and a
+                                used spare counted as logic
+static IR drop                  within each level's share, and within 2% for
+                                both levels at 1.25 times full load
+grid current density            every supply segment and via at most its
+                                layer's DC limit at 1.25 times full load
+timing views                    every arc within 20 ps or 3% of the flat
+                                figure, whichever is larger
+full DRC deck                   no marker at the top with the kit's extra and
+                                density rules, but minimum-density rules that
+                                the chip's fill meets
+mutants                         26 of 30 and 16 of 20 by the top bench alone,
+                                at both levels
+=============================== ==============================================
+
 14. Spare cells
 ===============
 
@@ -1088,3 +1123,54 @@ A spare flop is an instance named spare_* whose clock pin is tied through a
 tie cell. It is no part of the function, so the share of flops behind a
 clock gate (section 13) leaves it out and counts it apart. A spare flop that
 a fix wires to a clock counts again.
+
+15. Metal-only ECO of release 1.4
+=================================
+
+Release 1.4 changes only the read path of STATUS.TRANSFER in acq_ahb_regs
+(section 6.5), and makes the change on release 1.3's routed top in the
+metal layers alone. No cell is added, removed, moved or resized. The
+partition does not change.
+
+The difference is found by simulating the synthesized tops of release 1.3
+and release 1.4 on the same random values of every register output, input
+port and macro output. Registers are compared by their next state and
+outputs by their value. Of 5,183 registers and 108 outputs, only
+ahb_hrdata[1] differs, on 21 of 131,072 patterns. Its new cone reads two
+registers that the old one does not, commit_pending_q and transfer_due_q.
+
+The fix is placed at one net of the routed cone of ahb_hrdata[1]. The net
+that carries cfg_req_q OR cfg_ack_sync (u_ahb_regs._0432_, the output of an
+or2 cell) feeds the STATUS branch of the read multiplexer at one a22oi input,
+and also the commit logic. Only the branch's load moves, to a new net that
+three spare gates drive with the OR of that net and the two registers. Three
+is the least number of spare gates that any net of the cone needed, and of
+the groups that hold them, group spare_07 is the nearest to the pins. Its
+centre lies 97 um from the or2 cell, 106 and 117 um from the two registers
+and 239 um from the a22oi cell (Manhattan distance).
+The table gives the spare cells used, all of group spare_07 (centre 2527.2,
+128.9 um).
+
+================== =============== ============== ======================================
+Spare cell         Cell            Place (um)     Connections
+================== =============== ============== ======================================
+spare_07_inv_1_0   sg13g2_inv_1    2524.80 128.52 A from u_ahb_regs._0432_, Y to
+                                                  metal_eco_net_1
+spare_07_nor2_1_0  sg13g2_nor2_1   2530.56 124.74 A from commit_pending_q, B from
+                                                  transfer_due_q, Y to metal_eco_net_2
+spare_07_nand2_1_0 sg13g2_nand2_1  2528.64 124.74 A from metal_eco_net_1, B from
+                                                  metal_eco_net_2, Y to metal_eco_net_3
+================== =============== ============== ======================================
+
+Input A2 of u_ahb_regs._1312_ (sg13g2_a22oi_1) is cut from u_ahb_regs._0432_
+and joined to metal_eco_net_3. The five spare inputs leave their tie nets,
+spare_07_low_0 (the nor2 and nand2 inputs) and spare_07_low_1 (the inverter's
+input), which keep their tie cells and their other loads.
+
+The stage routes eight nets and holds every other net's wires. Six change
+their connections: the three new nets, u_ahb_regs._0432_, and the Q nets of
+commit_pending_q and transfer_due_q. The two tie nets lose loads. The eight
+are routed on Metal2 to Metal4, and the stage stops if any of them had wire or
+a via on Via4 or above before, so every mask from Via4 up keeps its shapes.
+These numbers are the goals of the release 1.4 sign-off configuration: no
+cell added, removed, resized or moved, and at most eight nets rerouted.
