@@ -159,18 +159,19 @@ $(SPARE)/$(TOP)/scan_chains.txt: $(SPARE)/$(TOP)/final.def flow/scripts/write_sc
 	CHAIN_LEFS='$(SPARE_TOP_LEFS)' CHAIN_DEF=$< CHAIN_LIST=$@ \
 	  $(call layout_script,flow/scripts/write_scan_chains.tcl,$(SPARE)/$(TOP)/scan_chains.log)
 
-# $(call spare_check_gds,LEVEL,BLOCKS,RTL)
+# $(call spare_check_gds,LEVEL,BLOCKS,RTL[,FOLDER])
+# FOLDER defaults to the level's spare stage.
 define spare_check_gds
-	klayout -b -r flow/scripts/check_gds.py -rd gds=$(SPARE)/$(1)/final.gds -rd top=$(1) \
-	  -rd blocks='$(2)' 2>&1 | tee $(SPARE)/$(1)/check_gds.log
-	mkdir -p $(SPARE)/$(1)/check_views && rm -f $(SPARE)/$(1)/check_views/*.json
-	yosys -q -l $(SPARE)/$(1)/check_views/rtl.log -p "read_liberty -lib $(VIEW_CHECK_LIBS); \
-	  read_slang --top $(1) --dump-ast --ast-compilation-only $(3)" > $(SPARE)/$(1)/check_views/rtl.json
-	yosys -q -l $(SPARE)/$(1)/check_views/netlist.log -p "read_verilog -lib $(SPARE)/$(1)/final.v; \
-	  write_json $(SPARE)/$(1)/check_views/netlist.json"
-	python3 flow/scripts/check_views.py --top $(1) --rtl $(SPARE)/$(1)/check_views/rtl.json \
-	  --netlist $(SPARE)/$(1)/check_views/netlist.json --lef $(SPARE)/$(1)/views/$(1).lef \
-	  --liberty $(foreach corner,$(CORNERS),$(SPARE)/$(1)/views/$(1)_$(corner).lib) 2>&1 | tee $(SPARE)/$(1)/check_views/check_views.log
+	klayout -b -r flow/scripts/check_gds.py -rd gds=$(or $(4),$(SPARE)/$(1))/final.gds -rd top=$(1) \
+	  -rd blocks='$(2)' 2>&1 | tee $(or $(4),$(SPARE)/$(1))/check_gds.log
+	mkdir -p $(or $(4),$(SPARE)/$(1))/check_views && rm -f $(or $(4),$(SPARE)/$(1))/check_views/*.json
+	yosys -q -l $(or $(4),$(SPARE)/$(1))/check_views/rtl.log -p "read_liberty -lib $(VIEW_CHECK_LIBS); \
+	  read_slang --top $(1) --dump-ast --ast-compilation-only $(3)" > $(or $(4),$(SPARE)/$(1))/check_views/rtl.json
+	yosys -q -l $(or $(4),$(SPARE)/$(1))/check_views/netlist.log -p "read_verilog -lib $(or $(4),$(SPARE)/$(1))/final.v; \
+	  write_json $(or $(4),$(SPARE)/$(1))/check_views/netlist.json"
+	python3 flow/scripts/check_views.py --top $(1) --rtl $(or $(4),$(SPARE)/$(1))/check_views/rtl.json \
+	  --netlist $(or $(4),$(SPARE)/$(1))/check_views/netlist.json --lef $(or $(4),$(SPARE)/$(1))/views/$(1).lef \
+	  --liberty $(foreach corner,$(CORNERS),$(or $(4),$(SPARE)/$(1))/views/$(1)_$(corner).lib) 2>&1 | tee $(or $(4),$(SPARE)/$(1))/check_views/check_views.log
 endef
 
 spare-check-gds: $(SPARE_PARTITION_VIEWS)/$(PARTITION).lef $(SPARE)/$(TOP)/views/$(TOP).lef
