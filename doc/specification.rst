@@ -586,11 +586,14 @@ A reset of either domain alone is covered as follows.
 Reset       STATUS.TRANSFER
 =========== ===================================================================
 hresetn     While hresetn is asserted the slave has no data phase, and ahb_hrdata
-alone       is 0. A commit whose set has not been loaded is dropped with
-            STATUS.COMMITTED, and the engine keeps the set that it last loaded.
-            After the release TRANSFER reads 1 only while the synchronized
-            cfg_ack of a transfer that hresetn cut is still 1, at most 6 hclk
-            cycles, and then 0 until the next COMMIT, which follows the rule
+alone       is 0. STATUS.COMMITTED falls. A commit whose request the clk side
+            has not yet seen is dropped, and the engine keeps the set that it
+            last loaded. One whose request it has seen may still load after
+            the release, so the engine can run that set while COMMITTED reads
+            0. After the release TRANSFER reads 1 only while the synchronized
+            cfg_ack of a transfer that hresetn cut is still 1, in one run
+            within the first 6 hclk cycles, which the first read can precede
+            at 0, and then 0 until the next COMMIT, which follows the rule
             above.
 rst_n alone A transfer in flight stays in flight, with TRANSFER at 1, until the
             engine loads after the release. If STATUS.COMMITTED is 1 and no

@@ -574,6 +574,9 @@ CROSSING_COVERS = (
     "held transfer dropped after hresetn",
     "rst_n while a load is held",
     "visit after rst_n",
+    "hresetn cancels a commit before its load",
+    "rst_n before a commit's load",
+    "rst_n after a commit's load",
 )
 
 
@@ -596,6 +599,9 @@ class CrossingState(NamedTuple):
     commits: int = 0
     hresets: int = 0
     resets: int = 0
+    # The last commit is not loaded yet. hresetn cancels it, and a load that
+    # rst_n wipes later still ends it.
+    outstanding: bool = False
 
 
 @dataclass
@@ -619,6 +625,18 @@ def in_window(reads):
     return 1 <= len(reads) <= 2
 
 
+def transfer_reads(state, variant=()):
+    """STATUS.TRANSFER as a data phase reads it in this state.
+
+    Release 1.4 ORs every state that a commit passes through on the hclk side
+    (held, copied but not requested, requested, acknowledge seen); release 1.3
+    read the request and the seen acknowledge alone.
+    """
+    if "release_1_3_transfer" in variant:
+        return state.request or state.acknowledge_seen
+    return state.held or state.wanted or state.request or state.acknowledge_seen
+
+
 def crossing_events(state, variant):
     s = state
     moves = []
@@ -627,11 +645,11 @@ def crossing_events(state, variant):
     if s.commits < CROSSING_COMMITS and not s.held:
         in_flight = s.request or s.acknowledge_seen or not s.settled
         if in_flight and "commit_during_transfer" not in variant:
-            moves.append(("commit held", s._replace(held=True)))
+            moves.append(("commit held", s._replace(held=True, outstanding=True)))
         else:
             number = s.commits + 1
             moves.append(("commit %d" % number, s._replace(committed=number, committed_valid=True, wanted=True,
-                                                          commits=number)))
+                                                          commits=number, outstanding=True)))
 
     # hclk side
     if not s.request and not s.acknowledge_seen and s.committed_valid and (s.wanted or s.pull):
@@ -653,8 +671,11 @@ def crossing_events(state, variant):
     # under the load.
     source = WORKING if "load_working" in variant else s.committed
     if s.stage == 1:
+        # A held commit is not yet in the copy, so it still waits.
+        outstanding = s.outstanding and s.held
         moves.append(("load second half of %s" % source,
-                      s._replace(engine_second=source, stage=0, acknowledge=True, pull=False)))
+                      s._replace(engine_second=source, stage=0, acknowledge=True, pull=False,
+                                 outstanding=outstanding)))
     else:
         if s.synchronized != s.request:
             edge = "rise" if s.request else "fall"
@@ -672,7 +693,8 @@ def crossing_events(state, variant):
         committed = 0 if "reset_committed" in variant else s.committed
         moves.append(("hresetn", s._replace(committed=committed, committed_valid=False, request=False,
                                             held=False, wanted=False, acknowledge_seen=False,
-                                            settled="no_settle" in variant, hresets=s.hresets + 1)))
+                                            settled="no_settle" in variant, hresets=s.hresets + 1,
+                                            outstanding=False)))
     if s.resets < CROSSING_RESETS:
         windows = s.windows if "rst_n_keeps_windows" in variant else (False,) * len(s.windows)
         moves.append(("rst_n", s._replace(synchronized=False, engine_first=None, engine_second=None, stage=0,
@@ -721,8 +743,14 @@ def release_held(name, state):
             state._replace(held=False, committed=number, committed_valid=True, wanted=True, commits=number))
 
 
-def crossing_faults(state):
+def crossing_faults(state, variant=()):
     faults = []
+
+    # status
+    if state.outstanding and not transfer_reads(state, variant):
+        faults.append("TRANSFER reads 0 before the engine holds the last commit")
+
+    # engine and visits
     if state.stage == 0 and state.engine_first != state.engine_second:
         faults.append("engine holds a mixture of commits %s and %s" % (state.engine_first, state.engine_second))
     for value in (state.engine_first, state.engine_second):
@@ -758,6 +786,12 @@ def crossing_covers(before, name, after):
         hits.append("rst_n while a load is held")
     if " word 0 " in name and before.resets:
         hits.append("visit after rst_n")
+    if name == "hresetn" and before.outstanding:
+        hits.append("hresetn cancels a commit before its load")
+    if name == "rst_n" and before.outstanding:
+        hits.append("rst_n before a commit's load")
+    if name == "rst_n" and before.commits and not before.outstanding and before.engine_first == before.committed:
+        hits.append("rst_n after a commit's load")
     return hits
 
 
@@ -815,7 +849,7 @@ def explore_crossing(variant=(), lanes=CROSSING_LANES):
                 continue
             seen[after] = (state, name)
             order.append(after)
-            faults = crossing_faults(after)
+            faults = crossing_faults(after, variant)
             if faults:
                 return CrossingResult(len(seen), edges, faults, path_to(seen, after), covers)
             frontier.append(after)

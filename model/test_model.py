@@ -18,7 +18,8 @@ sys.path.insert(0, str(MODEL))
 import acq_scenarios
 import gen_cases
 import gen_sine_rom
-from acq_engine_model import CROSSING_COVERS, FRESH, HANDED, LOCKED, PENDING
+from acq_engine_model import (CROSSING_COVERS, FRESH, HANDED, LOCKED, PENDING, crossing_events, crossing_start,
+                              transfer_reads)
 from acq_lane_model import (SINE, LaneConfig, Record, normalize, phase_start, rnd, run_visit, sat, sin_cos,
                             sine_table, unit_taps)
 from acq_signal import ChannelSetup, port_stream
@@ -290,14 +291,23 @@ def test_config_crossing_visits_read_whole_commits(lanes, least):
     ("start_before_valid", "invalid configuration copy"),
     ("rst_n_keeps_windows", "every read window closed"),
     ("reads_wait_for_load", "wait forever"),
-    ("settle_without_ack", "never reaches the engine"),
+    ("settle_without_ack", "TRANSFER reads 0 before the engine holds"),
     ("no_pull", "never reaches the engine"),
+    ("release_1_3_transfer", "TRANSFER reads 0 before the engine holds"),
 ])
 def test_config_crossing_check_sees_each_fault(variant, fault):
     result = acq_scenarios.config_crossing((variant,))
     assert len(result["faults"]) >= 1
     assert any(fault in text for text in result["faults"]), result["faults"]
     assert result["trace"] != []
+
+
+def test_config_crossing_stale_acknowledge_ends_a_commit_unloaded():
+    steps = acq_scenarios.config_crossing(("settle_without_ack",))["trace"]
+    copied = max(n for n, step in enumerate(steps) if "copied" in step)
+    assert steps.index("hresetn") < copied
+    assert steps[-1] == "transfer end"
+    assert not any(step.startswith("load") for step in steps[copied:])
 
 
 def test_config_crossing_load_between_words_mixes_a_visit():
@@ -314,6 +324,37 @@ def test_config_crossing_stuck_window_after_rst_n():
     steps = acq_scenarios.config_crossing(("rst_n_keeps_windows",))["trace"]
     opened = max(n for n, step in enumerate(steps) if " reads word 0 " in step)
     assert "rst_n" in steps[opened:]
+
+
+def test_transfer_reading_along_one_commit():
+    steps = ["commit 1", "cfg_req rise", "cfg_req rise synchronized", "load first half of 1", "load second half of 1",
+             "cfg_req fall", "cfg_req fall synchronized", "cfg_ack fall", "transfer end"]
+    state = crossing_start(2)._replace(settled=True)
+    readings = []
+    readings_1_3 = []
+    outstanding = []
+    for step in steps:
+        state = dict(crossing_events(state, set()))[step]
+        readings.append(transfer_reads(state))
+        readings_1_3.append(transfer_reads(state, {"release_1_3_transfer"}))
+        outstanding.append(state.outstanding)
+    assert readings == [True] * 8 + [False]
+    assert readings_1_3 == [False] + [True] * 7 + [False]
+    assert outstanding == [True] * 4 + [False] * 5
+
+
+def test_config_crossing_transfer_shows_every_waiting_commit():
+    result = acq_scenarios.config_crossing()
+    assert result["faults"] == []
+    assert result["covers"] == set(CROSSING_COVERS)
+    assert {"hresetn cancels a commit before its load", "rst_n before a commit's load",
+            "rst_n after a commit's load"} <= result["covers"]
+
+
+def test_config_crossing_release_1_3_transfer_misses_a_held_commit():
+    result = acq_scenarios.config_crossing(("release_1_3_transfer",))
+    assert result["faults"] == ["TRANSFER reads 0 before the engine holds the last commit"]
+    assert result["trace"] == ["commit held"]
 
 
 def test_pending_status_frame_sent_then_fresh():

@@ -5,6 +5,11 @@
 
 `timescale 1ns / 1ps
 
+// Release whose STATUS.TRANSFER the bench expects, 13 or 14
+`ifndef STATUS_COMMIT_RELEASE
+`define STATUS_COMMIT_RELEASE 13
+`endif
+
 module status_commit_tb;
 
   import acq_pkg::CMD_TRAIN;
@@ -29,6 +34,26 @@ module status_commit_tb;
   localparam int TRANSFER   = 1;
   localparam int RESET      = 2;
   localparam int CONFIGURED = 3;
+
+  // From release 1.4, TRANSFER also shows a commit that waits to be copied
+  // or to raise its request.
+  localparam int RELEASE    = `STATUS_COMMIT_RELEASE;
+  localparam bit SHOWS_WAIT = (RELEASE >= 14);
+
+  // Bounds of a reset of one domain alone: cycles of a cut transfer's
+  // acknowledge after hresetn, cycles from rst_n to the pull's request, and
+  // reads of 0 when rst_n cuts a loaded transfer with its acknowledge up.
+  localparam int HRESETN_ACK_CYCLES = 6;
+  localparam int PULL_CYCLES        = 4;
+  localparam int PULL_GAP_READS     = 3;
+  localparam int WINDOW_HOLD_EDGES  = 128;
+  localparam longint NO_END         = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // STATUS read spacings of the simple poll, and reset lengths in hclk
+  // cycles around a COMMIT
+  localparam int POLL_SPACINGS[3]   = '{1, 3, 12};
+  localparam int HRESETN_LENGTHS[2] = '{1, 4};
+  localparam int RST_N_LENGTHS[2]   = '{1, 6};
 
   // The slave holds every commit for 8 hclk cycles after hresetn. Reads of
   // TRANSFER = 0 while a commit waits come in one run of at most that many
@@ -328,13 +353,16 @@ module status_commit_tb;
     logic [31:0] data;
   } transfer_t;
 
-  // a completed data phase, with the engine's copy seen in its middle
+  // a completed data phase, with the engine's copy and the hclk side of
+  // the handshake seen in its middle
   typedef struct {
     transfer_t   transfer;
     logic [31:0] data;
     longint      cycle;
     int          loads;
     config_t     engine;
+    bit          request;
+    bit          acknowledge;
   } phase_t;
 
   function automatic transfer_t write_of(logic [11:0] address, logic [31:0] data);
@@ -415,11 +443,13 @@ module status_commit_tb;
   // rising edge, and the next transfer's address phase is driven.
   task automatic bus_cycle(transfer_t next);
     @(negedge hclk);
-    last_phase.transfer = in_data_phase;
-    last_phase.cycle    = hcycle;
-    last_phase.loads    = loads;
-    last_phase.engine   = engine_set();
-    last_phase.data     = ahb_hrdata;
+    last_phase.transfer    = in_data_phase;
+    last_phase.cycle       = hcycle;
+    last_phase.loads       = loads;
+    last_phase.engine      = engine_set();
+    last_phase.data        = ahb_hrdata;
+    last_phase.request     = (dut.u_ahb_regs.cfg_req_q === 1'b1);
+    last_phase.acknowledge = (dut.u_ahb_regs.cfg_ack_sync === 1'b1);
     if (in_data_phase.active) begin
       if (in_data_phase.write) begin
         ahb_hwdata = in_data_phase.data;
@@ -526,14 +556,16 @@ module status_commit_tb;
   // fields of the second set and a second COMMIT 4 cycles after the first,
   // while the first transfer is in flight. WINDOW: the same, with the first
   // transfer's load held by a lane's read window. SETTLE: COMMIT in the
-  // first cycle after hresetn.
-  typedef enum int {IDLE, IN_FLIGHT, WINDOW, SETTLE} case_t;
+  // first cycle after hresetn. MERGED: two COMMITs back to back with nothing
+  // in flight.
+  typedef enum int {IDLE, IN_FLIGHT, WINDOW, SETTLE, MERGED} case_t;
 
   function automatic string case_name(case_t kind);
     case (kind)
       IDLE:      return "idle";
       IN_FLIGHT: return "in flight";
       WINDOW:    return "window";
+      MERGED:    return "merged";
       default:   return "settle";
     endcase
   endfunction
@@ -560,6 +592,7 @@ module status_commit_tb;
       committed = first;
     end
     transfers.push_back(write_of(REG_COMMIT, 32'd1));
+    if (kind == MERGED) transfers.push_back(write_of(REG_COMMIT, 32'd1));
     if (kind == IN_FLIGHT || kind == WINDOW) begin
       push_fields(transfers, second);
       transfers.push_back(write_of(REG_COMMIT, 32'd1));
@@ -593,6 +626,76 @@ module status_commit_tb;
     return text;
   endfunction
 
+  // the load count that includes the first load in hclk cycle first_cycle
+  // or later
+  function automatic int load_after(longint first_cycle);
+    foreach (load_cycles[n]) begin
+      if (load_cycles[n] >= first_cycle) return n + 1;
+    end
+    return loads + 1;
+  endfunction
+
+  // TRANSFER = 1 as "1", 0 as "0" and any other read as "-", one character a
+  // data phase from the one after from_cycle
+  function automatic string transfer_trace(phase_t phases[$], longint from_cycle);
+    string text;
+    text = "";
+    foreach (phases[n]) begin
+      if (phases[n].cycle <= from_cycle) continue;
+      if (!phases[n].transfer.active || phases[n].transfer.write || phases[n].transfer.address != REG_STATUS) begin
+        text = {text, "-"};
+      end else begin
+        text = {text, (phases[n].data[TRANSFER] === 1'b1) ? "1" : "0"};
+      end
+    end
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Release 1.4 rule
+  // ==========================================================================
+  // Every STATUS read from the data phase after from_cycle up to the one in
+  // which the bench first sees load number target reads TRANSFER = 1. After
+  // the load TRANSFER stays 1 while the handshake is busy, falls once with
+  // the handshake idle and stays 0. Reads from until_cycle on are left out.
+  // The load's data phase, the last data phase of 1 and the first of 0 after
+  // the load are returned counted from from_cycle, or -1.
+  function automatic void check_shown(string name, phase_t phases[$], longint from_cycle, int target,
+                                      longint until_cycle, bit must_load, bit must_fall, output int load_phase,
+                                      output int last_one, output int first_zero);
+    phase_t read;
+    int     phase;
+    bit     value;
+    load_phase = -1;
+    last_one   = -1;
+    first_zero = -1;
+    foreach (phases[n]) begin
+      read = phases[n];
+      if (read.cycle <= from_cycle || read.cycle >= until_cycle) continue;
+      phase = int'(read.cycle - from_cycle);
+      if (load_phase < 0 && read.loads >= target) load_phase = phase;
+      if (!read.transfer.active || read.transfer.write || read.transfer.address != REG_STATUS) continue;
+      value = (read.data[TRANSFER] === 1'b1);
+      if (value) last_one = phase;
+      if (load_phase < 0 || phase == load_phase) begin
+        check(value, $sformatf("%s: TRANSFER reads 1 in data phase %0d, before the engine holds the commit",
+                               name, phase));
+      end else if (value) begin
+        check(first_zero < 0, $sformatf("%s: TRANSFER stays 0 once it has fallen (1 in data phase %0d)", name,
+                                        phase));
+        check(read.request || read.acknowledge,
+              $sformatf("%s: TRANSFER reads 1 after the load only while the handshake is busy (data phase %0d)",
+                        name, phase));
+      end else if (first_zero < 0) begin
+        first_zero = phase;
+        check(!read.request && !read.acknowledge,
+              $sformatf("%s: TRANSFER falls with the handshake idle (data phase %0d)", name, phase));
+      end
+    end
+    if (must_load) check(load_phase > 0, $sformatf("%s: the engine loads the commit within the reads", name));
+    if (must_fall) check(first_zero > 0, $sformatf("%s: TRANSFER falls after the load within the reads", name));
+  endfunction
+
   // ==========================================================================
   // STATUS in the data phases after a COMMIT
   // ==========================================================================
@@ -602,7 +705,7 @@ module status_commit_tb;
 `ifdef STATUS_COMMIT_EXPECT_AT_ONCE
     return 1'b1;
 `else
-    return in_flight || phase >= 3;
+    return SHOWS_WAIT || in_flight || phase >= 3;
 `endif
   endfunction
 
@@ -618,6 +721,9 @@ module status_commit_tb;
     int        load_phase;
     int        committed_phase;
     int        configured_phase;
+    int        shown_load;
+    int        last_one;
+    int        first_zero;
     string     trace;
     string     runs;
     string     expected_runs;
@@ -647,7 +753,7 @@ module status_commit_tb;
       read = phases[first_read + phase - 1];
       case (kind)
         IDLE:    transfer = expected_transfer(phase, 1'b0);
-        SETTLE:  transfer = 1'b0;
+        SETTLE:  transfer = SHOWS_WAIT;
         default: transfer = expected_transfer(phase, 1'b1);
       endcase
       case (kind)
@@ -695,13 +801,30 @@ module status_commit_tb;
             $sformatf("%s: COMMITTED reads 1 from data phase %0d", name, SETTLE_CYCLES));
     end
     case (kind)
-      IDLE:    expected_runs = "0:2 1:";
-      SETTLE:  expected_runs = $sformatf("0:%0d 1:", SETTLE_CYCLES);
+      IDLE:    expected_runs = SHOWS_WAIT ? "1:" : "0:2 1:";
+      SETTLE:  expected_runs = SHOWS_WAIT ? "1:" : $sformatf("0:%0d 1:", SETTLE_CYCLES);
       default: expected_runs = "1:";
     endcase
     check(runs.substr(0, expected_runs.len() - 1) == expected_runs,
           $sformatf("%s: TRANSFER trace starts %s", name, expected_runs));
-    if (kind == IN_FLIGHT || kind == WINDOW) begin
+    if (SHOWS_WAIT) begin
+      check_shown(name, phases, phases[first_read - 1].cycle, loads_before + own, NO_END, 1'b1, 1'b1, shown_load,
+                  last_one, first_zero);
+      report($sformatf("%s: TRANSFER reads 1 in data phases 1 to %0d, the load in data phase %0d", name, last_one,
+                       shown_load));
+      if (kind == IN_FLIGHT || kind == WINDOW) begin
+        check(copy_edges.size() == 2, $sformatf("%s: each COMMIT copies once", name));
+        if (copy_edges.size() == 2) begin
+          report($sformatf("%s: the held COMMIT copies at the edge that ends data phase %0d", name,
+                           copy_edges[1] - 1 - phases[first_read - 1].cycle));
+        end
+      end
+      if (kind == WINDOW) begin
+        check(held_edges - held_before <= WINDOW_HOLD_EDGES,
+              $sformatf("%s: a window holds the load at most %0d clk edges", name, WINDOW_HOLD_EDGES));
+      end
+    end
+    if (!SHOWS_WAIT && (kind == IN_FLIGHT || kind == WINDOW)) begin
       int ones;
       int gap;
       ones = 0;
@@ -744,6 +867,9 @@ module status_commit_tb;
     longint    copy_edge;
     bit        merged;
     bit        at_once;
+    int        shown_load;
+    int        last_one;
+    int        first_zero;
     string     trace;
     string     outcome;
     string     second;
@@ -792,6 +918,12 @@ module status_commit_tb;
     report($sformatf("double commit, spacing %2d: second COMMIT %s, %0d load(s), engine %s (%s)", spacing, second,
                      loads - loads_before, outcome, field_sources(engine, x, y, "X", "Y")));
     report($sformatf("double commit, spacing %2d: TRANSFER after the field writes: %s", spacing, trace));
+    if (SHOWS_WAIT) begin
+      check_shown($sformatf("spacing %0d", spacing), phases, second_commit, loads_before + (merged ? 1 : 2), NO_END,
+                  1'b1, 1'b1, shown_load, last_one, first_zero);
+      report($sformatf("double commit, spacing %2d: the second COMMIT's load in data phase %0d, TRANSFER 1 to %0d",
+                       spacing, shown_load, last_one));
+    end
     check(same_set(engine, expected), $sformatf("spacing %0d: the engine holds the fields written before the copy",
                                                 spacing));
     check(loads - loads_before == (merged ? 1 : 2), $sformatf("spacing %0d: one transfer a copy unless merged",
@@ -900,7 +1032,9 @@ module status_commit_tb;
 
   // The driver writes a new STEP as soon as it takes the commit as
   // delivered, as it would to prepare the next one. fooled: the engine had
-  // not loaded the commit then. leaked: that STEP reached the engine.
+  // not loaded the commit then. leaked: that STEP reached the engine. The
+  // expectations given are release 1.3's; from release 1.4 every driver
+  // ends after the load.
   task automatic driver_case(case_t kind, driver_t driver, int spacing, int wait_cycles, bit expect_fooled,
                              bit expect_leaked);
     transfer_t transfers[$];
@@ -922,6 +1056,10 @@ module status_commit_tb;
     string     name;
 
     name = $sformatf("driver %s, %s", case_name(kind), driver_name(driver, spacing, wait_cycles));
+    if (SHOWS_WAIT) begin
+      expect_fooled = 1'b0;
+      expect_leaked = 1'b0;
+    end
     start_case(kind, transfers, committed, previous, loads_before);
     held_before = held_edges;
     run_bus(transfers, 1'b1, phases);
@@ -952,6 +1090,278 @@ module status_commit_tb;
     end
     check(same_set(engine_set(), expect_leaked ? leaked_set : committed), $sformatf("%s: %s", name,
           expect_leaked ? "the later STEP reaches the engine" : "the engine runs the commit"));
+  endtask
+
+  // ==========================================================================
+  // Reset of one domain around a COMMIT
+  // ==========================================================================
+  // STATUS is read in every cycle after a COMMIT, and hresetn falls in the
+  // cycle after delay reads, for length cycles. Then STATUS is read in every
+  // cycle from the first after the release, or a COMMIT is written there.
+  task automatic hresetn_case(int delay, int length, bit commit_after);
+    transfer_t transfers[$];
+    transfer_t post[$];
+    phase_t    phases[$];
+    phase_t    after[$];
+    config_t   committed;
+    config_t   previous;
+    config_t   expected;
+    int        loads_before;
+    int        shown_load;
+    int        last_one;
+    int        first_zero;
+    int        last_acknowledge;
+    int        post_loads;
+    bit        seen_one;
+    bit        run_ended;
+    longint    release_cycle;
+    longint    cycle;
+    string     name;
+    string     trace;
+    string     outcome;
+
+    name = $sformatf("hresetn for %0d after %0d reads%s", length, delay, commit_after ? ", COMMIT at once" : "");
+    wait_quiet();
+    previous = engine_set();
+    tag += 2;
+    committed = variant(working, tag);
+    write_fields(committed);
+    loads_before = loads;
+    copy_edges.delete();
+    transfers.push_back(write_of(REG_COMMIT, 32'd1));
+    repeat (delay) transfers.push_back(read_of(REG_STATUS));
+    run_bus(transfers, 1'b0, phases);
+    check_shown(name, phases, phases[0].cycle, loads_before + 1, NO_END, 1'b0, 1'b0, shown_load, last_one,
+                first_zero);
+
+    // reset, with no transfer in its data phase
+    idle_cycles(1);
+    hresetn = 1'b0;
+    working = default_set();
+    repeat (length - 1) begin
+      bus_cycle(idle_of());
+      check(last_phase.data === 32'd0, $sformatf("%s: ahb_hrdata is 0 in reset", name));
+    end
+
+    // The address phase driven at the release is sampled at the first rising
+    // edge with hresetn high, which starts cycle 1 after the release.
+    release_hresetn = 1'b1;
+    if (commit_after) post.push_back(write_of(REG_COMMIT, 32'd1));
+    repeat (40) post.push_back(read_of(REG_STATUS));
+    for (int n = 0; n <= post.size(); n++) begin
+      bus_cycle((n < post.size()) ? post[n] : idle_of());
+      if (n == 0) begin
+        check(last_phase.data === 32'd0, $sformatf("%s: ahb_hrdata is 0 in reset", name));
+        release_cycle = hcycle;
+      end else begin
+        after.push_back(last_phase);
+      end
+    end
+    wait_quiet();
+
+    trace            = transfer_trace(after, release_cycle);
+    last_acknowledge = 0;
+    last_one         = 0;
+    seen_one         = 1'b0;
+    run_ended        = 1'b0;
+    foreach (after[n]) begin
+      cycle = after[n].cycle - release_cycle;
+      if (after[n].acknowledge) last_acknowledge = int'(cycle);
+    end
+    if (commit_after) begin
+      check(copy_edges.size() >= 1, $sformatf("%s: the COMMIT after the release copies", name));
+      post_loads = load_after(copy_edges[copy_edges.size() - 1]);
+      check_shown(name, after, after[0].cycle, post_loads, NO_END, 1'b1, 1'b1, shown_load, last_one, first_zero);
+      expected = working;
+      report($sformatf("%s: TRANSFER after the release: %s, load in data phase %0d of the COMMIT", name,
+                       trace.substr(0, 23), shown_load));
+    end else begin
+      // The acknowledge synchronizer restarts from 0 at hresetn, so a cut
+      // acknowledge can show from the second cycle after the release.
+      foreach (after[n]) begin
+        cycle = after[n].cycle - release_cycle;
+        if (after[n].data[TRANSFER] === 1'b1) begin
+          last_one = int'(cycle);
+          seen_one = 1'b1;
+          check(!run_ended, $sformatf("%s: TRANSFER reads 1 in one run at most after the release", name));
+          check(after[n].acknowledge,
+                $sformatf("%s: TRANSFER reads 1 after the release only with the cut transfer's acknowledge", name));
+        end else if (seen_one) begin
+          run_ended = 1'b1;
+        end
+        check(after[n].data[COMMITTED] === 1'b0, $sformatf("%s: COMMITTED reads 0 after the release", name));
+      end
+      check(last_one <= HRESETN_ACK_CYCLES, $sformatf("%s: TRANSFER reads 0 from cycle %0d after the release", name,
+                                                      HRESETN_ACK_CYCLES + 1));
+      expected = (loads > loads_before) ? committed : previous;
+      report($sformatf("%s: TRANSFER after the release: %s, 1 to cycle %0d, acknowledge to cycle %0d", name,
+                       trace.substr(0, 11), last_one, last_acknowledge));
+    end
+    if (commit_after)                           outcome = "the set committed after the release";
+    else if (same_set(engine_set(), committed)) outcome = "the cut commit";
+    else if (same_set(engine_set(), previous))  outcome = "the set before";
+    else                                        outcome = "another set";
+    report($sformatf("%s: %0d load(s), engine %s", name, loads - loads_before, outcome));
+    check(loads - loads_before <= (commit_after ? 2 : 1), $sformatf("%s: the cut commit loads at most once", name));
+    check(same_set(engine_set(), expected), $sformatf("%s: the engine keeps the set that it last loaded", name));
+  endtask
+
+  // STATUS is read in every cycle after a COMMIT, and rst_n falls in the
+  // middle of the cycle after delay reads, for length hclk cycles.
+  task automatic rst_n_case(int delay, int length);
+    transfer_t transfers[$];
+    phase_t    phases[$];
+    config_t   committed;
+    int        loads_before;
+    int        shown_load;
+    int        last_one;
+    int        first_zero;
+    int        pull_load;
+    int        gap_reads;
+    bit        loaded;
+    bit        busy;
+    bit        acknowledge_up;
+    bit        request;
+    bit        fell;
+    longint    commit_cycle;
+    longint    assert_cycle;
+    longint    release_cycle;
+    longint    pull_cycle;
+    string     state;
+    string     name;
+
+    name = $sformatf("rst_n for %0d after %0d reads", length, delay);
+    wait_quiet();
+    tag += 2;
+    committed = variant(working, tag);
+    write_fields(committed);
+    loads_before = loads;
+    copy_edges.delete();
+    transfers.push_back(write_of(REG_COMMIT, 32'd1));
+    run_bus(transfers, 1'b1, phases);
+    for (int n = 0; n <= 80; n++) begin
+      bus_cycle((n < 80) ? read_of(REG_STATUS) : idle_of());
+      phases.push_back(last_phase);
+      if (n == delay + 1) begin
+        assert_cycle   = hcycle;
+        loaded         = (loads > loads_before);
+        busy           = dut.u_ahb_regs.commit_pending_q === 1'b1 || dut.u_ahb_regs.transfer_due_q === 1'b1
+                         || dut.u_ahb_regs.cfg_req_q === 1'b1 || dut.u_ahb_regs.cfg_ack_sync === 1'b1;
+        acknowledge_up = dut.u_config_cdc.ack_q === 1'b1 || dut.u_ahb_regs.cfg_ack_sync === 1'b1;
+        rst_n          = 1'b0;
+      end
+      if (n == delay + 1 + length) begin
+        release_cycle = hcycle;
+        rst_n         = 1'b1;
+      end
+    end
+    wait_quiet();
+    commit_cycle = phases[0].cycle;
+
+    if (!loaded) state = "commit not loaded";
+    else if (acknowledge_up || busy) state = "loaded, acknowledge up";
+    else state = "no transfer in flight";
+
+    // a commit that the engine has not loaded keeps TRANSFER at 1 through the reset
+    if (!loaded) begin
+      check_shown(name, phases, commit_cycle, loads_before + 1, NO_END, 1'b1, 1'b1, shown_load, last_one, first_zero);
+      check(loads > loads_before && load_cycles[loads_before] >= release_cycle,
+            $sformatf("%s: the engine loads after the release", name));
+      report($sformatf("%s, %s: TRANSFER %s, load in data phase %0d, 1 to %0d", name, state,
+                       transfer_trace(phases, commit_cycle).substr(0, 39), shown_load, last_one));
+    end else begin
+      check_shown(name, phases, commit_cycle, loads_before + 1, assert_cycle + 1, 1'b1, 1'b0, shown_load, last_one,
+                  first_zero);
+
+      // The pull's request is the next rise of cfg_req, or the cut request
+      // itself if it stays up until the engine loads again.
+      pull_cycle = -1;
+      gap_reads  = 0;
+      request    = 1'b0;
+      fell       = 1'b0;
+      foreach (phases[n]) begin
+        if (phases[n].cycle == assert_cycle) request = phases[n].request;
+        if (phases[n].cycle <= assert_cycle) continue;
+        if (phases[n].request && !request) begin
+          pull_cycle = phases[n].cycle;
+          break;
+        end
+        if (!phases[n].request) fell = 1'b1;
+        if (!fell && phases[n].loads >= loads_before + 2) begin
+          pull_cycle = assert_cycle + 1;
+          break;
+        end
+        if (phases[n].transfer.active && phases[n].data[TRANSFER] !== 1'b1) gap_reads++;
+        request = phases[n].request;
+      end
+      check(pull_cycle > 0, $sformatf("%s: the hclk side raises cfg_req for the pull", name));
+      if (!busy && !acknowledge_up) begin
+        check(pull_cycle - assert_cycle <= PULL_CYCLES,
+              $sformatf("%s: the pull's cfg_req within %0d hclk cycles of rst_n", name, PULL_CYCLES));
+      end else begin
+        check(gap_reads <= PULL_GAP_READS,
+              $sformatf("%s: at most %0d reads of 0 before the pull's cfg_req", name, PULL_GAP_READS));
+      end
+      check_shown($sformatf("%s, pull", name), phases, pull_cycle - 1, loads_before + 2, NO_END, 1'b1, 1'b1,
+                  pull_load, last_one, first_zero);
+      check(loads >= loads_before + 2 && load_cycles[loads_before + 1] >= release_cycle,
+            $sformatf("%s: the pulled set loads after the release", name));
+      report($sformatf("%s, %s: TRANSFER %s, rst_n in data phase %0d, cfg_req %0d cycles after it, %0d reads of 0",
+                       name, state, transfer_trace(phases, commit_cycle).substr(0, 39), assert_cycle - commit_cycle,
+                       pull_cycle - assert_cycle, gap_reads));
+      report($sformatf("%s, %s: the commit's load in data phase %0d, the pulled load in %0d, 1 to %0d", name, state,
+                       shown_load, pull_load + int'(pull_cycle - 1 - commit_cycle),
+                       last_one + int'(pull_cycle - 1 - commit_cycle)));
+    end
+    check(loads == loads_before + (loaded ? 2 : 1), $sformatf("%s: %0d load(s)", name, loaded ? 2 : 1));
+    check(same_set(engine_set(), committed), $sformatf("%s: the engine holds the committed set", name));
+  endtask
+
+  // rst_n with STATUS.COMMITTED at 0 pulls nothing, and the next COMMIT then
+  // follows the rule.
+  task automatic rst_n_uncommitted();
+    transfer_t transfers[$];
+    phase_t    phases[$];
+    int        loads_before;
+    int        shown_load;
+    int        last_one;
+    int        first_zero;
+    bit        requested;
+    bit        shown;
+    bit        committed_bit;
+
+    wait_quiet();
+    pulse_hresetn();
+    idle_cycles(20);
+    loads_before  = loads;
+    requested     = 1'b0;
+    shown         = 1'b0;
+    committed_bit = 1'b0;
+    for (int n = 0; n < 40; n++) begin
+      bus_cycle(read_of(REG_STATUS));
+      if (n > 0) begin
+        if (last_phase.request) requested = 1'b1;
+        if (last_phase.data[TRANSFER] !== 1'b0) shown = 1'b1;
+        if (last_phase.data[COMMITTED] !== 1'b0) committed_bit = 1'b1;
+      end
+      if (n == 5) rst_n = 1'b0;
+      if (n == 11) rst_n = 1'b1;
+    end
+    idle_cycles(1);
+    report($sformatf("rst_n with COMMITTED 0: %s, %s, %0d load(s)", requested ? "cfg_req rises" : "no cfg_req",
+                     shown ? "TRANSFER reads 1" : "TRANSFER reads 0", loads - loads_before));
+    check(!requested && !shown && !committed_bit && loads == loads_before,
+          "rst_n with COMMITTED 0: nothing is pulled and TRANSFER reads 0");
+
+    transfers.push_back(write_of(REG_COMMIT, 32'd1));
+    repeat (40) transfers.push_back(read_of(REG_STATUS));
+    run_bus(transfers, 1'b0, phases);
+    wait_quiet();
+    check_shown("COMMIT after rst_n with COMMITTED 0", phases, phases[0].cycle, loads_before + 1, NO_END, 1'b1,
+                1'b1, shown_load, last_one, first_zero);
+    report($sformatf("COMMIT after rst_n with COMMITTED 0: TRANSFER reads 1 in data phases 1 to %0d, the load in %0d",
+                     last_one, shown_load));
+    check(same_set(engine_set(), working), "COMMIT after rst_n with COMMITTED 0: the engine runs the commit");
   endtask
 
   // ==========================================================================
@@ -1026,6 +1436,33 @@ module status_commit_tb;
     driver_case(SETTLE, POLL_RULE, 3, RULE_WAIT, 1'b0, 1'b0);
     driver_case(SETTLE, POLL_RULE, 12, RULE_WAIT, 1'b0, 1'b0);
 
+    // release 1.4: merged COMMITs, the simple poll at every spacing, and a
+    // reset of either domain alone around a COMMIT
+    if (SHOWS_WAIT) begin
+      status_table(MERGED, 1'b0);
+      foreach (POLL_SPACINGS[n]) begin
+        driver_case(IDLE, POLL_ZERO, POLL_SPACINGS[n], 0, 1'b0, 1'b0);
+        driver_case(IN_FLIGHT, POLL_ZERO, POLL_SPACINGS[n], 0, 1'b0, 1'b0);
+        driver_case(SETTLE, POLL_ZERO, POLL_SPACINGS[n], 0, 1'b0, 1'b0);
+        driver_case(MERGED, POLL_ZERO, POLL_SPACINGS[n], 0, 1'b0, 1'b0);
+      end
+      driver_case(MERGED, POLL_ONE_ZERO, 1, 0, 1'b0, 1'b0);
+      driver_case(MERGED, POLL_RULE, 1, RULE_WAIT, 1'b0, 1'b0);
+      driver_case(IDLE, POLL_RULE, 1, RULE_WAIT - 1, 1'b0, 1'b0);
+      driver_case(IN_FLIGHT, POLL_RULE, 1, RULE_WAIT - 1, 1'b0, 1'b0);
+      for (int delay = 0; delay <= 15; delay++) begin
+        foreach (HRESETN_LENGTHS[n]) begin
+          hresetn_case(delay, HRESETN_LENGTHS[n], 1'b0);
+          hresetn_case(delay, HRESETN_LENGTHS[n], 1'b1);
+        end
+      end
+      for (int delay = 0; delay <= 15; delay++) begin
+        foreach (RST_N_LENGTHS[n]) rst_n_case(delay, RST_N_LENGTHS[n]);
+      end
+      foreach (RST_N_LENGTHS[n]) rst_n_case(30, RST_N_LENGTHS[n]);
+      rst_n_uncommitted();
+    end
+
     // a lane trains on channel 0, so every TRAIN opens a read window
     wait_quiet();
     running        = working;
@@ -1040,6 +1477,10 @@ module status_commit_tb;
     driver_case(WINDOW, POLL_RULE, 1, RULE_WAIT, 1'b0, 1'b0);
     driver_case(WINDOW, POLL_RULE, 3, RULE_WAIT, 1'b0, 1'b0);
     driver_case(WINDOW, POLL_RULE, 12, RULE_WAIT, 1'b0, 1'b0);
+    if (SHOWS_WAIT) begin
+      driver_case(WINDOW, POLL_ZERO, 3, 0, 1'b0, 1'b0);
+      driver_case(WINDOW, POLL_ZERO, 12, 0, 1'b0, 1'b0);
+    end
     @(negedge clk);
     dmd_unlocked = '0;
 
