@@ -75,7 +75,9 @@ $(METAL_PLAN): $(METAL_TOP)/synth.v $(ECO_TOP)/synth.v metal/plan_metal_eco.py e
 # ----------------------------------------------------------------------------
 # Only connections change, and only the changed nets are routed, below
 # Metal5. The results folder sits as deep as the flow's, whose technology
-# file finds the LEFs from the DEF's folder.
+# file finds the LEFs from the DEF's folder: the partition's abstract among
+# them, without which the GDS merge places the mirrored partitions a block's
+# width off with only a warning.
 METAL_RESULTS       := $(METAL_TOP)/results/$(PLATFORM)/$(TOP)/base
 METAL_LAYERS        := Metal2-Metal4
 METAL_FROZEN_LAYERS := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
@@ -90,6 +92,7 @@ $(METAL_TOP)/final.def: $(METAL_PLAN) metal/metal_eco.tcl flow/scripts/corner_sp
 	rm -rf $(METAL_TOP)/stage $(METAL_TOP)/results $(METAL_TOP)/objects
 	mkdir -p $(METAL_TOP)/stage $(METAL_RESULTS)
 	ln -sfn $(CURDIR)/$(BUILD)/$(TOP)/objects $(METAL_TOP)/objects
+	ln -sfn $(CURDIR)/$(SPARE)/$(PARTITION) $(METAL)/$(PARTITION)
 	METAL_START=$(SPARE)/$(TOP)/final.odb METAL_PLAN=$(METAL_PLAN) METAL_OUT=$(METAL_TOP)/stage \
 	METAL_RESULT=$(METAL_RESULTS)/11_metal METAL_SDC=flow/constraints/$(TOP).func.sdc \
 	METAL_LIBS_SLOW='$(call SPARE_TOP_LIBS,slow)' METAL_LIBS_FAST='$(call SPARE_TOP_LIBS,fast)' \
@@ -170,3 +173,65 @@ metal-picture: $(METAL_TOP)/metal.png
 $(METAL_TOP)/metal.png: $(METAL_TOP)/final.def $(METAL_PLAN) metal/metal_picture.tcl
 	PICTURE_LEFS='$(SPARE_TOP_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PLAN=$(METAL_PLAN) PICTURE_WIDTH=1600 \
 	QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -gui -exit -no_init metal/metal_picture.tcl > $(METAL_TOP)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+# The release 1.4 configurations' lock, design and bench checks. Both run,
+# and the target fails if either does.
+.PHONY: metal-bench metal-transfer metal-own-checks metal-own-negative
+
+metal-bench: $(METAL)/rtl.stamp $(METAL)/tb.stamp
+	status=0; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_4.toml --only lock,design,bench \
+	  --out $(BUILD)/bench_$(TOP)_1_4 || status=1; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_4_transfer.toml --only lock,design,bench \
+	  --out $(BUILD)/bench_$(TOP)_1_4_transfer || status=1; \
+	exit $$status
+
+# The new run on release 1.4's RTL, its synthesized and its ECO'd netlists,
+# and with release 1.3's RTL planted back, which must fail it.
+metal-transfer: $(METAL_TOP)/final.def $(METAL)/tb.stamp
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_4_transfer.toml --only lock,design,bench,gatesim,faults \
+	  --out build/signoff/$(TOP)_1_4_transfer
+
+# ----------------------------------------------------------------------------
+# Own checks of release 1.4
+# ----------------------------------------------------------------------------
+# Release 1.3's checks on release 1.3's partition and the ECO'd top, with
+# release 1.4's RTL, the plan's spare cells counted as logic, the directed
+# bench on both releases and the changed masks. The trace comparison keeps
+# release 1.2's patched RTL against release 1.1, since release 1.4's
+# STATUS reads differ by design.
+METAL_LAYOUT     := $(METAL)/layout
+METAL_OWN_CHECKS := $(SPARE_OWN_CHECKS) status-commit-1-4 metal-masks
+
+# The links are made under make -n too, so that a dry run finds the layouts.
+metal-own-checks: $(SPARE_PARTITION_VIEWS)/$(PARTITION).lef $(METAL_TOP)/views/$(TOP).lef \
+                  $(SPARE)/$(PARTITION)/scan_chains.txt $(METAL_TOP)/scan_chains.txt
+	+mkdir -p $(METAL_LAYOUT)
+	+ln -sfn $(CURDIR)/$(SPARE)/$(PARTITION) $(METAL_LAYOUT)/$(PARTITION)
+	+ln -sfn $(CURDIR)/$(METAL_TOP) $(METAL_LAYOUT)/$(TOP)
+	$(MAKE) --no-print-directory -f Makefile -f scripts/own.mk own-checks OWN=$(METAL)/own OWN_FLOW=$(METAL_LAYOUT) \
+	  OWN_RTL='$(METAL_RTL)' OWN_CHECKS='$(METAL_OWN_CHECKS)' SPARE_USED_$(TOP)=$(METAL_PLAN) \
+	  OWN_IDLE_LIMIT_PCT=10 OWN_PARTIAL_LIMIT_PCT=33 OWN_GATING_LIMIT_PCT=97 \
+	  OWN_FLAT_SETUP_MARGIN=0.15 OWN_FLAT_HOLD_MARGIN=0.04
+
+# Each new check of release 1.4 on its bad input.
+METAL_OWN_NEGATIVES := negative-status-commit-1-4 negative-metal-masks negative-spare-groups-used
+
+metal-own-negative: $(METAL_TOP)/views/$(TOP).lef
+	+mkdir -p $(METAL_LAYOUT)
+	+ln -sfn $(CURDIR)/$(SPARE)/$(PARTITION) $(METAL_LAYOUT)/$(PARTITION)
+	+ln -sfn $(CURDIR)/$(METAL_TOP) $(METAL_LAYOUT)/$(TOP)
+	$(MAKE) --no-print-directory -f Makefile -f scripts/own.mk own-negative OWN=$(METAL)/own OWN_FLOW=$(METAL_LAYOUT) \
+	  OWN_RTL='$(METAL_RTL)' OWN_NEGATIVES='$(METAL_OWN_NEGATIVES)'
+
+# The ECO'd top's spare groups without the plan, whose wired spares must
+# then fail the rule that a spare's inputs are tied and its outputs open.
+.PHONY: negative-spare-groups-used
+
+negative-spare-groups-used:
+	mkdir -p $(OWN_NEGATIVE)/spare
+	$(call own_expect_fail,spare-groups-used,$(call spare_groups,$(TOP),$(SPARE_DISTANCE),$(OWN_NEGATIVE)/spare/$(TOP)_unused.tsv))
+include metal/masks.mk

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--spread", type=float, required=True, help="largest cell-to-centre distance, um")
     parser.add_argument("--least-share", type=float, required=True, help="least spare cells, % of logic cells")
     parser.add_argument("--table", required=True, help="group table written here")
+    parser.add_argument("--used", help="a metal-only ECO's plan, whose spare cells count as logic")
     args = parser.parse_args()
     name = "spare-groups %s" % args.level
 
@@ -62,6 +63,12 @@ def main():
         cells = gate_netlist.read_liberty(args.liberty)
         module = gate_netlist.read_netlist(args.netlist)[args.level]
         places = read_places(args.def_file)
+        used = set()
+        if args.used:
+            with open(args.used) as plan:
+                used = {line.split("\t")[1] for line in plan if line.startswith("use\t")}
+            if not used:
+                raise ValueError("%s uses no spare cell" % args.used)
     except (OSError, KeyError, ValueError, gate_netlist.NetlistError) as error:
         print("FAIL %s: cannot run: %s" % (name, error))
         return 1
@@ -92,9 +99,19 @@ def main():
         if cell is None:
             faults.append("%s: %s is in no Liberty file" % (instance.name, instance.kind))
             continue
-        group = groups.setdefault(match.group(1), {"spares": [], "ties": []})
+        group = groups.setdefault(match.group(1), {"spares": [], "ties": [], "used": []})
         if is_tie(cell):
             group["ties"].append(instance.name)
+            continue
+
+        # a spare that an ECO wired in is logic, and must drive a net
+        if instance.name in used:
+            used.discard(instance.name)
+            group["used"].append(instance.name)
+            logic_cells += 1
+            for pin in cell.outputs():
+                if all(gate_netlist.is_constant(bit) for bit in instance.pins.get(pin, [])):
+                    faults.append("%s/%s is used but drives no net" % (instance.name, pin))
             continue
         group["spares"].append(instance.name)
         for pin in cell.inputs():
@@ -107,6 +124,8 @@ def main():
             if any(not gate_netlist.is_constant(bit) for bit in instance.pins.get(pin, [])):
                 faults.append("%s/%s drives a net" % (instance.name, pin))
 
+    for name_left in sorted(used):
+        faults.append("%s is in the plan but not a spare cell of the netlist" % name_left)
     if not groups:
         print("FAIL %s: no spare group in %s" % (name, args.netlist))
         return 1
@@ -115,7 +134,7 @@ def main():
     rows = []
     centres = []
     for group_name in sorted(groups):
-        members = groups[group_name]["spares"] + groups[group_name]["ties"]
+        members = groups[group_name]["spares"] + groups[group_name]["ties"] + groups[group_name]["used"]
         missing = [member for member in members if member not in places]
         if missing:
             faults.append("%s: %s not placed" % (group_name, missing[0]))
@@ -146,6 +165,7 @@ def main():
 
     spare_cells = sum(len(group["spares"]) for group in groups.values())
     tie_cells = sum(len(group["ties"]) for group in groups.values())
+    used_cells = sum(len(group["used"]) for group in groups.values())
     share = 100.0 * spare_cells / logic_cells if logic_cells else 0.0
     if share < args.least_share:
         faults.append("%d spare cells are %.2f%% of %d logic cells" % (spare_cells, share, logic_cells))
@@ -157,6 +177,8 @@ def main():
 
     print("%s: %d groups, %d spare cells and %d tie cells, %.2f%% of %d logic cells"
           % (name, len(groups), spare_cells, tie_cells, share, logic_cells))
+    if args.used:
+        print("%s: %d spare cells used by the plan, counted as logic" % (name, used_cells))
     print("%s: largest spread %.1f um (limit %.1f um)" % (name, max(row[5] for row in rows), args.spread))
     print("%s: %d registers, worst %s at %.1f um from a group centre (limit %.1f um)"
           % (name, len(registers), worst[1], worst[0], args.distance))

@@ -242,9 +242,12 @@ spare-bench: $(ECO)/rtl.stamp $(ECO)/tb.stamp
 SPARE_LEAST_SHARE := 1.0
 
 # $(call spare_groups,LEVEL,DISTANCE,OUT)
+# A metal-only ECO's plan, given as SPARE_USED_LEVEL, names the spare cells
+# that it wired in.
 spare_groups = python3 spare/check_spares.py --level $(1) --liberty $(call own_libs,typ) \
   --netlist $(OWN_FLOW)/$(1)/final.v --def $(OWN_FLOW)/$(1)/final.def --distance $(2) \
-  --spread $(SPARE_SPREAD) --least-share $(SPARE_LEAST_SHARE) --table $(3)
+  --spread $(SPARE_SPREAD) --least-share $(SPARE_LEAST_SHARE) --table $(3) \
+  $(if $(SPARE_USED_$(1)),--used $(SPARE_USED_$(1)))
 
 .PHONY: spare-groups negative-spare-groups spare-own-checks
 
