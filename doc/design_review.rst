@@ -418,8 +418,95 @@ its failing cases.
        datasheet's erratum gives the software rule: after COMMIT, write no
        configuration register until TRANSFER has read 0 in two reads at
        least 8 hclk cycles apart. The interface document, section 4, gives
-       the outcomes. A later release can show a waiting COMMIT in
-       STATUS.TRANSFER.
+       the outcomes. Fixed in release 1.4: TRANSFER is the OR of
+       commit_pending_q, transfer_due_q, cfg_req_q and cfg_ack_sync
+       (specification, section 6.5), made as a metal-only ECO on release
+       1.3's spare cells (section 15). The erratum's workaround stays
+       correct on release 1.4.
      - own check status-commit on the patched RTL (STATUS in every data
        phase after a COMMIT, the engine's copy, three drivers) and its
-       negative run
+       negative run; for release 1.4, own check status-commit-1-4 and the
+       bench run transfer_rule, which fails on release 1.3's RTL
+
+6. Findings of the review of release 1.4's transfer rule
+========================================================
+
+The rule of section 6.5 of the specification and the ECO plan of its
+section 15 were reviewed before the release 1.4 stage was recorded, from the
+specification, the interface document, the plan and the RTL alone, by
+reasoning and with a cycle bench of the hclk register file and the clk
+side's crossing, which ran 17.7 million STATUS reads under random commits,
+read windows and resets of either domain, with 0 reads of TRANSFER = 0
+before the engine held the commit's set. The same bench on release 1.3's RTL
+failed. The plan's edits were applied to release 1.3's routed netlist by a
+script and compared with release 1.4's read data on every address and every
+value of the four STATUS terms. No fault was found. The table gives the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - Section 6.5 said that hresetn drops a commit whose set has not been
+       loaded. The clk side can still load the cut commit's set, after the
+       release too, when it had already taken the request edge, so the
+       engine can run a set while COMMITTED reads 0, and TRANSFER can read
+       0, then 1, then 0 after the release.
+     - unclear statement
+     - The hresetn row of section 6.5 gives both outcomes and that the run
+       of 1 lies within the first 6 hclk cycles, and need not come first.
+     - own check status-commit-1-4 (64 hresetn cases, held 1 and 4
+       cycles); the bench run transfer_rule (hresetn during a transfer)
+   * - TR-2
+     - The pull's cfg_req was bounded at 4 hclk cycles after rst_n, but a
+       COMMIT in those cycles delays it until after its copy (up to 5.7
+       hclk cycles seen). TRANSFER is 1 from that COMMIT's data phase
+       anyway.
+     - unclear statement
+     - The rst_n row of section 6.5 names the exception.
+     - own check status-commit-1-4 (34 rst_n cases); the bench run
+       transfer_rule (rst_n during a transfer)
+   * - TR-3
+     - The interface document did not say that ENGINE_RESET reads 1 in the
+       first data phase after hresetn, or that ENGINE_CONFIGURED reads 0
+       until the first snapshot.
+     - missing statement
+     - Added to the interface document, section 3.
+     - the bench run transfer_rule (an AHB access in the first cycle after
+       hresetn)
+   * - TR-4
+     - The interface row "COMMIT and rst_n together" ran two sentences
+       together and did not allow the cycles of 0 that section 6.5 allows
+       when rst_n cuts a transfer whose set was loaded.
+     - unclear statement
+     - The row names the allowance.
+     - own check status-commit-1-4
+   * - TR-5
+     - The plan adds two gate stages and about 340 um of wire (Manhattan)
+       to the ahb_hrdata[1] output path, and loads to both registers' Q
+       nets, which the review did not time.
+     - weakness
+     - Timed by sign-off: the path ends at the output with 0.77 ns of
+       setup slack at the slow corner after the stage, and electrical
+       passes on the new nets.
+     - sign-off slack, electrical and sdc (port budgets) of
+       hydrangea_acq_1_4
+
+The review also worked these cases through and found them held: a COMMIT
+with no transfer in flight, with one in flight, in the first cycle after
+hresetn, two COMMITs one hclk cycle apart, a load held by read windows (up to
+91 hclk cycles), a pull after rst_n, a COMMIT during rst_n, hresetn alone
+before and after the load, rst_n alone before and after the load, and a
+second COMMIT during each. TRANSFER stayed 1 for good only with rst_n held,
+with COMMITs back to back, or with clk stopped. The plan changes 9 pins, the
+moved a22oi input feeds only the STATUS branch, the other load of
+u_ahb_regs._0432_ keeps its function, and the freed tie nets keep their tie
+cells and 3 and 6 loads of unused spares. A read-window flag held while its
+lane's clock is gated was not examined.
+

@@ -163,6 +163,10 @@ THRESHOLD, TIMEOUT and SHIFT0 to SHIFT3 form the configuration. Writing them
 changes only the working registers, which read back at once; the engine uses
 them after a commit. SYMCOUNT, CHSTATE and FRAMES come from the status
 snapshot and reset to 0 with hresetn until the first snapshot arrives.
+STATUS.ENGINE_RESET reads 1 in the first data phase after hresetn, while
+the engine's reset is synchronized again, even if rst_n was not asserted, and
+STATUS.ENGINE_CONFIGURED reads 0 until the first snapshot, at most about 20
+hclk cycles.
 
 4. Requests that meet
 =====================
@@ -208,9 +212,11 @@ that is held behind a transfer        has copied the working registers is taken 
 configuration writes after a COMMIT   a write that ends by the eighth rising hclk edge after the
 held in the 8 cycles after hresetn    release is taken by the COMMIT
 COMMIT and rst_n together             the engine takes either the previous or the new
-                                      committed set whole, never a mixture
-                                      from release 1.4, TRANSFER stays 1 until the engine has
-                                      loaded its set after the release
+                                      committed set whole, never a mixture. From release 1.4,
+                                      TRANSFER stays 1 until the engine has loaded its set after
+                                      the release, but for the cycles of 0 that the
+                                      specification, section 6.5, allows when rst_n cuts a
+                                      transfer whose set was already loaded
 a configuration transfer and a lane's the transfer's load waits until no lane's read window
 reads of configuration words 0 to 2   is open, at most 128 clk cycles; each visit reads the
                                       last commit loaded before its word 0 is sampled, and

@@ -575,9 +575,9 @@ two COMMITs one hclk cycle  1 from the data phase after the first COMMIT's
 apart                       until the merged set is loaded
 load held by a lane's read  1 while the load waits, at most 128 clk cycles
 window                      more
-transfer pulled after       1 from the edge after the pull's cfg_req rises
-rst_n                       until the pulled set is loaded and the handshake
-                            is idle
+transfer pulled after       1 from the data phase that starts at the edge at
+rst_n                       which the pull's cfg_req rises, until the pulled
+                            set is loaded and the handshake is idle
 =========================== ==================================================
 
 A reset of either domain alone is covered as follows.
@@ -598,9 +598,10 @@ alone       is 0. STATUS.COMMITTED falls. A commit whose request the clk side
 rst_n alone A transfer in flight stays in flight, with TRANSFER at 1, until the
             engine loads after the release. If STATUS.COMMITTED is 1 and no
             transfer is in flight, the hclk side raises cfg_req for the pull
-            within 4 hclk cycles of the reset's assertion, and TRANSFER reads
-            1 from then until the engine has loaded that set after the
-            release. If the reset cuts a transfer whose set was loaded and
+            within 4 hclk cycles of the reset's assertion, or in the cycle
+            after the copy of a COMMIT that comes in those cycles, whose own
+            rule then holds TRANSFER at 1. TRANSFER reads 1 from then until
+            the engine has loaded that set after the release. If the reset cuts a transfer whose set was loaded and
             whose cfg_ack is still 1, TRANSFER may read 0 for up to 3 hclk
             cycles before the pull raises cfg_req. With STATUS.COMMITTED at 0
             nothing is pulled and TRANSFER reads 0.
