@@ -95,7 +95,7 @@ TOP_LEFS       := $(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(CONTEXT_SRAM)) $(PAR
         views-partition views-top chains check-route check-floorplan check-gds handoff pictures \
         equivalence early bench signoff ci clean
 
-all: handoff eco-handoff spare-handoff
+all: handoff eco-handoff spare-handoff metal-handoff
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -413,12 +413,13 @@ bench:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from a clean build to its GDS, release 1.1's top, its release
-# 1.2 ECO and both levels' release 1.3 spare stages, then sign-off of both
-# release 1.3 levels and the new bench run's configuration of release 1.2
-# (eco-window), with the project's own checks on the release 1.3 layouts
-# (spare-own-checks in spare/spare.mk) beside them, since they read only the
-# layouts. A missing own-checks target fails the run. SIGNOFF_ARGS=--release
-# runs the release bars.
+# 1.2 ECO, both levels' release 1.3 spare stages and release 1.4's
+# metal-only ECO, then sign-off of release 1.3's partition, release 1.4's
+# top, release 1.2's commit-window run (eco-window) and release 1.4's
+# transfer-rule run (metal-transfer), with the project's own checks on the
+# release 1.4 layouts (metal-own-checks in metal/metal.mk) beside them, since
+# they read only the layouts. A missing own-checks target fails the run.
+# SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -426,9 +427,10 @@ signoff:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco-handoff
 	$(MAKE) --no-print-directory spare-handoff
+	$(MAKE) --no-print-directory metal-handoff
 	status=0; \
-	if $(MAKE) -f Makefile -f scripts/own.mk -n spare-own-checks > /dev/null 2>&1; then \
-	  ( $(MAKE) --no-print-directory -f Makefile -f scripts/own.mk spare-own-checks > $(BUILD)/own_checks.log 2>&1; \
+	if $(MAKE) -f Makefile -f scripts/own.mk -n metal-own-checks > /dev/null 2>&1; then \
+	  ( $(MAKE) --no-print-directory -f Makefile -f scripts/own.mk metal-own-checks > $(BUILD)/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD)/own_checks.status ) & \
 	  own=$$!; \
 	else \
@@ -436,8 +438,9 @@ signoff:
 	fi; \
 	signoff run -j $(TOOL_THREADS) signoff/$(PARTITION)_1_3.toml $(SIGNOFF_ARGS) --out build/signoff/$(PARTITION)_1_3 \
 	  || status=1; \
-	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_3.toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_1_3 || status=1; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_4.toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_1_4 || status=1; \
 	$(MAKE) --no-print-directory eco-window || status=1; \
+	$(MAKE) --no-print-directory metal-transfer || status=1; \
 	if [ -n "$$own" ]; then \
 	  wait $$own || true; \
 	  cat $(BUILD)/own_checks.log; \
@@ -451,16 +454,18 @@ signoff:
 # Every step runs and prints its time, and the run fails at the end if any
 # step failed. The levels' layout steps run one after the other, since the
 # top takes the partition's routed views, and the release 1.2 ECO follows
-# the top's routing, and the spare stages follow both. The benches read only
-# the RTL, so they run beside them, and their log is printed when they end.
+# the top's routing, the spare stages follow both, and release 1.4's
+# metal-only ECO follows the spare stages. The benches read only the RTL, so
+# they run beside them, and their log is printed when they end.
 CI_STEPS := synth place-partition route-partition views-partition place-top route-top \
             eco-synth eco-route eco-equivalence spare-partition spare-views spare-equivalence spare-check-gds \
+            metal-synth metal-route metal-equivalence metal-views metal-check-gds metal-masks \
             views-top chains check-floorplan check-route check-gds early equivalence
 
 ci:
 	@mkdir -p $(BUILD); \
 	( start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory bench eco-bench spare-bench > $(BUILD)/ci_bench.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  if $(MAKE) --no-print-directory bench eco-bench spare-bench metal-bench > $(BUILD)/ci_bench.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "$$result $$(( $$(date +%s) - start ))" > $(BUILD)/ci_bench.result ) & \
 	bench=$$!; \
 	failed=""; \
