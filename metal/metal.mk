@@ -149,10 +149,12 @@ $(METAL_TOP)/scan_chains.txt: $(METAL_TOP)/final.def flow/scripts/write_scan_cha
 metal-check-gds: $(METAL_TOP)/views/$(TOP).lef
 	$(call spare_check_gds,$(TOP),$(PARTITION) $(CONTEXT_SRAM) $(LANE_SRAM),$(METAL_RTL),$(METAL_TOP))
 
-# Release 1.4's hand-off: the ECO'd top beside release 1.3's partition.
+# Release 1.4's hand-off: the ECO'd top beside release 1.3's partition. It
+# also makes the bench copy, which release 1.4's sign-off configurations read,
+# as release 1.2's hand-off does.
 METAL_HANDOFF := $(BUILD)/handoff_1_4
 
-metal-handoff: $(METAL_TOP)/views/$(TOP).lef metal-chains metal-check-gds spare-handoff
+metal-handoff: $(METAL_TOP)/views/$(TOP).lef $(METAL)/tb.stamp metal-chains metal-check-gds spare-handoff
 	rm -rf $(METAL_HANDOFF)
 	mkdir -p $(METAL_HANDOFF)/$(TOP)
 	cp -r $(SPARE_HANDOFF)/$(PARTITION) $(METAL_HANDOFF)/
