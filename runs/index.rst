@@ -39,6 +39,7 @@ top, release 1.2 ECO         721f0a9 ECO           +0.257    0.000     +0.112   
 partition, release 1.3       c0f716d spare stage   +0.352    0.000     +0.068    n/a      0     561,098
 spares
 top, release 1.3 spares      c0f716d spare stage   +0.256    0.000     +0.112    n/a      0     608,940
+top, release 1.4 metal ECO   aebd459 metal stage   +0.256    0.000     +0.112    n/a      0     608,940
 ============================ ======= ============= ========= ========= ========= ======== ===== ============
 
 The partition's final layout is that of cfba88d: the clean build of 4afecf0
@@ -53,7 +54,9 @@ fanout of 10, and its area was not kept. Both release 1.2 rows are the
 functional ECO with the released sizing ECO after it, whose global route is
 incremental and reports no overflow. The release 1.3 rows give the spare
 stage's own slack at the corners' capacitance after the tie nets were routed,
-and the sign-off command's cell area.
+and the sign-off command's cell area; the release 1.4 row likewise, after
+its eight nets were routed, on the layout that make built at aebd459 from
+the stage of 56c0029 and 0f6208c.
 Synthesis slack is the
 synthesis tool's own figure with ideal clocks and fan-out wire loads before
 any repair. Hold before the clock tree is not repaired and is listed only for
@@ -92,6 +95,10 @@ reference.
   way, the frozen figures against the goals, the full-deck DRC runs, the
   current-density, timing-model and shift-skew checks, STATUS after COMMIT,
   and the release run.
+* release_1_4: the rule of STATUS.TRANSFER and its review, the transfer_rule
+  run and its fault, the plan and the metal-only stage, what failed on the
+  way, the frozen figures against the goals, the changed masks, the changed
+  path's timing, the full-deck DRC run, and the release run.
 
 The sign-off command's figures of each whole run with ``--record`` stand in
 ``signoff.csv``.
