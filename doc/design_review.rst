@@ -492,9 +492,11 @@ findings.
        to the ahb_hrdata[1] output path, and loads to both registers' Q
        nets, which the review did not time.
      - weakness
-     - Timed by sign-off: the path ends at the output with 0.77 ns of
-       setup slack at the slow corner after the stage, and electrical
-       passes on the new nets.
+     - Timed by sign-off: the whole run of hydrangea_acq_1_4 gives
+       ahb_hrdata[1] +0.839 ns of setup slack in its port budget at the
+       slow corner (from cfg_req_q) and +0.678 ns
+       of hold at the fast corner, and its electrical check passes on the
+       new nets. The stage's own estimate was +0.77 ns.
      - sign-off slack, electrical and sdc (port budgets) of
        hydrangea_acq_1_4
 

@@ -19,38 +19,49 @@ ports and registers are given in the specification and the interface
 document. This datasheet gives what the chip needs to place, connect, time,
 supply and test it.
 
-This is the datasheet of release 1.3, the block as it is handed over for
-tape-out. Its function is release 1.2's. Both levels now carry spare cells
-for fixes in metal alone (section 13), added by a scripted stage on each
-level's released routed database: release 1.1's partition, whose layout is
-that of commit cfba88d, and release 1.2's ECO'd top. Layout figures come from
-the release 1.3 layouts that ``make spare-handoff`` builds, and sign-off
-figures from the sign-off command's whole runs on them. The state of sign-off
-is in section 12, and section 11 lists what chip integration receives.
+This is the datasheet of release 1.4. Release 1.4 corrects STATUS.TRANSFER
+(erratum 14.1, fixed in 1.4) by a change of the metal masks alone on release
+1.3's routed top: three spare gates of group spare_07 are wired to OR the
+STATUS branch of the read multiplexer with two registers of the hclk side,
+one input of that multiplexer is moved to them, and eight nets are routed on
+Metal2 to Metal4. No cell is added, removed, moved or resized, and the
+partition is release 1.3's. The function is release 1.2's but for
+STATUS.TRANSFER, whose rule the interface document gives in section 4 and
+the specification in section 6.5. Layout figures come from the release 1.4
+layouts that ``make metal-handoff`` builds, and sign-off figures from the
+sign-off command's whole runs on them. The state of sign-off is in section
+12, and section 11 lists what chip integration receives and which masks
+change.
 
-The pins, the outline and the supply taps of both levels are those of
-release 1.2. The top's abstract has release 1.2's pin shapes, and its
-obstructions follow the new and moved wires; the partition's abstract equals
-release 1.1's byte for byte. The table gives what chip integration takes
+The pins, the outline, the supply taps, the clock tree and the placement of
+both levels are release 1.3's. The table gives what chip integration takes
 again.
 
 ======================== ====================================================
-View of hydrangea_acq    Release 1.3
+View of hydrangea_acq    Release 1.4
 ======================== ====================================================
-GDS, routed netlist      new: 45 spare groups (491 spare and 176 tie cells)
-                         in the top, 29 groups (319 and 116) in each
-                         partition; no cell of release 1.2 moved or removed
-timing model, SPEF       new, from the release 1.3 layouts; the same pins and
-                         arcs, the largest change at zero slew and load
-                         14.4 ps (smp_chan[0] setup, section 7)
-constraints by mode      new files, the same constraints
-scan chains              release 1.2's; the spare flops are in no chain
-abstract (LEF)           new file: the same pins, obstructions that follow
-                         the new wires
-acq_partition views      new GDS, netlist, Liberty and SPEF, the Liberty
-                         within 2.8 ps of release 1.1's at zero slew and
-                         load; the abstract is release 1.1's byte for byte
+GDS                      new: Metal1 to Metal4 and Via1 to Via3 differ from
+                         release 1.3's (section 11); every other layer, Via4
+                         and Metal5 up included, is equal
+routed netlist           new: the same cells; three spare cells of group
+                         spare_07 take new inputs, one input of
+                         u_ahb_regs._1312_ is moved, two tie nets lose loads
+timing model, SPEF       new, from the release 1.4 layouts; the same pins and
+                         arcs, ahb_hrdata[1]'s clock-to-output unchanged
+                         (section 7)
+constraints by mode      release 1.3's, byte for byte
+scan chains              release 1.3's, byte for byte
+abstract (LEF)           new file: the same pins, Metal3 obstructions that
+                         follow the new wires
+acq_partition views      release 1.3's, byte for byte
 ======================== ====================================================
+
+Release 1.3, the block as it was handed over for tape-out, has release 1.2's
+function. It added spare cells to both levels for fixes in metal alone
+(section 13), by a scripted stage on each level's released routed database:
+release 1.1's partition, whose layout is that of commit cfba88d, and release
+1.2's ECO'd top. Its pins, outline and supply taps are release 1.2's, and
+the partition's abstract equals release 1.1's byte for byte.
 
 2. Outline and neighbours
 =========================
@@ -448,8 +459,8 @@ not kept for the chip's wires.
 
 The block carries no metal or active fill of its own, and leaves the kit's
 density rules to the chip's fill. The kit's full DRC deck with its extra and
-density rules, run on both levels' release 1.3 GDS (section 12), finds no
-marker but those of the minimum-density rules. The table gives each, from the
+density rules, run on the partition's release 1.3 GDS and the top's release
+1.4 GDS (section 12), finds no marker but those of the minimum-density rules. The table gives each, from the
 deck's markers: the block's density, the rule's limit and the share that the
 chip's fill must add. The global rules (.j, .c, AFil.g) are over the level's
 whole outline, and the window rules (Fil.h) give the emptiest 800 x 800 um
@@ -474,7 +485,7 @@ acq_partition  M5Fil.h   7.81%     25% min   17.19      6
 hydrangea_acq  AFil.g    32.12%    35% min   2.88       1
 hydrangea_acq  M1.j      27.87%    35% min   7.13       1
 hydrangea_acq  M2.j      14.66%    35% min   20.34      1
-hydrangea_acq  M3.j      17.98%    35% min   17.02      1
+hydrangea_acq  M3.j      17.99%    35% min   17.01      1
 hydrangea_acq  M4.j      17.44%    35% min   17.56      1
 hydrangea_acq  M5.j      12.94%    35% min   22.06      1
 hydrangea_acq  TM1.c     16.08%    25% min   8.92       1
@@ -487,16 +498,18 @@ hydrangea_acq  M5Fil.h   8.01%     25% min   16.99      38
 
 Every maximum-density rule passes: Activ 32.1% against 55%, Metal1 to Metal5
 at most 27.9% against 60%, and TopMetal1 16.1% against 70%, as the top's
-deck gives them. GatPoly is 20.0% against its minimum of 15%.
+deck gives them. Of the top's figures, release 1.4's metal-only ECO moved
+only M3.j, from release 1.3's 17.98% to 17.99%. GatPoly is 20.0% against its minimum of 15%.
 
 11. Views
 =========
 
-``make spare-handoff`` gathers release 1.3's hand-off, one folder a level
-under ``build/flow/handoff_1_3``, after building the views, the chain lists
-and the GDS and view checks if they are out of date. This is the list that
-chip integration receives. Both folders hold the same files, and the table
-gives those of ``hydrangea_acq``.
+``make metal-handoff``, which the default target runs, gathers release
+1.4's hand-off, one folder a level under ``build/flow/handoff_1_4``, after
+building the views, the chain lists and the GDS and view checks if they are
+out of date. This is the list that chip integration receives. The partition's
+folder is release 1.3's, byte for byte. Both folders hold the same files, and
+the table gives those of ``hydrangea_acq``.
 
 =============================== ==============================================
 File                            Content
@@ -511,49 +524,77 @@ hydrangea_acq.func.sdc,         constraints by mode
 hydrangea_acq.shift.sdc
 scan_chains.txt                 chain elements in shift order
 groups.tsv                      spare groups: centre, spare and tie cells
+plan.tsv                        the metal-only ECO's plan: spare cells used,
+                                pins cut and joined, nets changed and freed
 =============================== ==============================================
+
+Release 1.4 changes these masks of the top against release 1.3's, by a
+layer-by-layer comparison of the two merged GDS files (``make
+metal-masks``); the count is of differing shapes. Every other layer of the
+kit's table that either file draws is equal, among them every front-end
+layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The
+partition's GDS is release 1.3's.
+
+========== ===== ====================
+Mask       GDS   Differing shapes
+========== ===== ====================
+Metal1     8/0   9
+Via1       19/0  9
+Metal2     10/0  62
+Via2       29/0  28
+Metal3     30/0  53
+Via3       49/0  9
+Metal4     50/0  15
+========== ===== ====================
 
 The constraints of each mode are written by the timer from the routed
 block, with every budget's reference spelled out as the clock pin of the
 port register that the sign-off command's helper ``at_mean_arrival`` picks
 for the mean arrival at the port registers. They source nothing, so a chip
-flow reads them as they are. ``make eco-handoff`` and ``make handoff`` still
-gather releases 1.2 and 1.1 under ``build/flow/handoff_1_2`` and
+flow reads them as they are. ``make spare-handoff``, ``make eco-handoff``
+and ``make handoff`` still gather releases 1.3, 1.2 and 1.1 under
+``build/flow/handoff_1_3``, ``build/flow/handoff_1_2`` and
 ``build/flow/handoff``.
 
 The checks below read these GDS files, whose checksums ``make
-spare-handoff`` writes to ``gds.sha256`` in the hand-off folder.
+metal-handoff`` writes to ``gds.sha256`` in the hand-off folder. Release
+1.3's top GDS had the checksum
+57a1e0475a9caebb1bd3a59aa892d53e2044cc31a5b7332a11e5bcf291f9594e.
 
 ============== ================================================================
 GDS            SHA-256
 ============== ================================================================
 acq_partition  50dd10d62b6abcd7b0fe9aba6fc267bec637da5b4213b6510d020353a99e51d6
-hydrangea_acq  57a1e0475a9caebb1bd3a59aa892d53e2044cc31a5b7332a11e5bcf291f9594e
+hydrangea_acq  8c6f6deab8d36c3c2278437bc8596aed1b8310f0a8366916c20782369f223a2e
 ============== ================================================================
 
-The table gives what was run on the release 1.3 views and what was not.
+The table gives what was run on the release 1.4 views and what was not.
 
 ============================== ================================================
 Run                            On
 ============================== ================================================
-sign-off command, whole        both levels under the release 1.3
-                               configurations (section 12): equivalence with
-                               the synthesized netlists and the RTL, frozen
-                               layout, placement, routing, antennas, DRC with
-                               the kit's main rules, LVS, timing in both
-                               modes at three
+sign-off command, whole        the partition under release 1.3's
+                               configuration and the top under release 1.4's
+                               (section 12): equivalence with the synthesized
+                               netlists and the RTL, frozen layout, placement,
+                               routing, antennas, DRC with the kit's main
+                               rules, LVS, timing in both modes at three
                                corners, power, IR drop, the bench on the RTL
-                               and on the netlists
-full DRC deck                  both GDS files with the kit's extra and density
-                               rules (section 10)
+                               and on the netlists, the window run and the
+                               transfer_rule run
+full DRC deck                  the top's release 1.4 GDS, and the partition's
+                               GDS in release 1.3, with the kit's extra and
+                               density rules (section 10)
 equivalence                    both routed netlists against their RTL, the
-                               top's against the patched RTL
+                               top's ECO'd netlist against release 1.4's
+                               patched RTL
 own checks                     power ratios, gating share, IR drop, flat
                                timing, reset, scan flush, floorplan figures,
                                drawing grid, NWell rules on the merged GDS,
-                               trace comparison, spare groups, current
-                               density, timing model, shift skew, STATUS
-                               after COMMIT
+                               trace comparison (on release 1.2's RTL),
+                               spare groups, current density, timing model,
+                               shift skew, STATUS after COMMIT on both
+                               releases' rules, changed masks
 not run                        a chip-level timing or DRC run with the block
                                placed; the kit's run_lvs.py on the merged
                                GDS (the sign-off command's LVS reads it); AC
@@ -563,41 +604,51 @@ not run                        a chip-level timing or DRC run with the block
 12. Sign-off state
 ==================
 
-Both levels are signed off. The table gives the whole runs on the release
-1.3 layouts, each with ``--record``, the full-deck DRC runs, and each
-release's release run, whose run records give their verdict lines and
-times.
+Both levels are signed off in release 1.4: the partition under release
+1.3's configuration and the top under release 1.4's. The table gives the
+whole runs on the release 1.4 layouts, each with ``--record``, the top's
+full-deck DRC run, and each release's release run, whose run records give
+their verdict lines and times.
 
 ============== ==================================== ============= ============
 Level          Run                                  Verdict       Open
 ============== ==================================== ============= ============
-acq_partition  release 1.3 layout of c0f716d,       SIGNOFF PASS  none
-               ``--record``
-hydrangea_acq  release 1.3 layout of c0f716d,       SIGNOFF PASS  none
-               ``--record``
-acq_partition  full deck, ``--only drc``            drc open      minimum
-                                                                  density
-hydrangea_acq  full deck, ``--only drc``            drc open      minimum
-                                                                  density
+acq_partition  release 1.3 configuration on the     SIGNOFF PASS  none
+               layout that commit aebd459
+               built, ``--record``
+hydrangea_acq  release 1.4 configuration on the     SIGNOFF PASS  none
+               layout that commit aebd459
+               built, ``--record``
+hydrangea_acq  release 1.4 full deck, ``--only      drc open      minimum
+               drc``                                              density
+both           release 1.4 (``make signoff`` with   not yet run
+               ``--release`` from a clean clone)
 both           release 1.3, commit b264d4e          SIGNOFF PASS  minimum
-               (``make signoff`` with ``--release``               density,
-               from a clean clone)                                full deck
+                                                                  density,
+                                                                  full deck
 both           release 1.2, commit 30cf8d5          SIGNOFF PASS  none
 both           release 1.1, commit a7bcdf5          SIGNOFF PASS  none
 both           release 1.0, commit f95d722          SIGNOFF PASS  none
 ============== ==================================== ============= ============
 
-Each level's full-deck run was made twice on the same GDS, before and after
-the minimum-density rules were listed as open; the second runs end with drc
-open and those rules alone. Section 10 gives their figures.
+The partition's own full-deck run is release 1.3's, on the same GDS; the
+top's release 1.4 run ends with drc open and the minimum-density rules
+alone, as section 10 gives. The frozen table of the top's release 1.4
+configuration held ports, pins, pin order, outline, placement, base layers,
+clock tree and every layer from Via4 up against release 1.3's top, and its
+goals were met: no cell added, removed, resized or moved, and 8 nets routed
+again (at most 8).
 
 Setup is +0.284 ns and hold +0.083 ns at the top, +0.382 ns and +0.046 ns
 in the partition, and the project's flat timing across the hierarchy gives
-+0.256 ns (setup, slow corner) and +0.068 ns (hold, fast corner). The top's
-DRC takes each partition as a black box; the partition's own runs check it,
-and the project's run of the kit's NWell rules on the whole merged GDS finds
-no marker either. A release run leaves the kit's extra DRC rules out above
-10,000 cells; the full-deck runs above ran them on the same GDS files.
++0.256 ns (setup, slow corner) and +0.068 ns (hold, fast corner), all as in
+release 1.3. The changed output ahb_hrdata[1] keeps +0.839 ns of setup slack
+in its port budget at the slow corner and +0.678 ns of hold at the fast
+corner. The top's DRC takes each partition as a black box; the partition's
+own runs check it, and the project's run of the kit's NWell rules on the
+whole merged GDS finds no marker either. A release run leaves the kit's
+extra DRC rules out above 10,000 cells; the full-deck runs above ran them on
+the same GDS files.
 
 The following were not checked:
 
@@ -676,6 +727,14 @@ spare cells add no clock load and draw only leakage.
 14.1 STATUS.TRANSFER does not show a waiting commit
 ---------------------------------------------------
 
+Releases 1.0 to 1.3. Fixed in release 1.4, in which TRANSFER reads 1 from
+the data phase after a COMMIT's until the engine has loaded that commit's
+set (the interface document, section 4), so a driver that polls TRANSFER
+after COMMIT until it reads 0 ends only after the load. The bench run
+transfer_rule checks that rule on release 1.4's RTL, its synthesized netlist
+and the ECO'd netlist, and fails on release 1.3's RTL. What follows describes
+releases 1.0 to 1.3.
+
 A COMMIT copies the working registers into the committed set, and a transfer
 then loads that set into the engine (the specification, section 6.4).
 STATUS.TRANSFER is 1 only while the transfer is in flight. It reads 0 while a
@@ -724,6 +783,8 @@ TRANSFER shows until the engine has loaded the set and acknowledged it. The
 wait is counted in hclk cycles alone and rests on no clk cycle count, and a
 load that a lane's read window holds only keeps TRANSFER at 1 for longer.
 The rule assumes that hresetn stays high from the COMMIT to the last read.
+It stays correct on release 1.4, where the first read of 0 already comes
+after the load, and the bench run transfer_rule runs it there.
 
 The bench ran the rule with STATUS read every 1, 3 and 12 hclk cycles after a
 COMMIT with no transfer in flight, with one in flight, with one whose load a
