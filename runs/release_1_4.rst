@@ -62,7 +62,7 @@ stays 0, and checks that the engine's next visits use that set, over many
 rounds in each case: no transfer in flight, one in flight, two COMMITs one
 cycle apart, a COMMIT in the first cycle after hresetn, a load held by a
 read window, and the pull after rst_n. It also runs the datasheet's
-workaround of erratum 14.2, and asserts hresetn alone and then rst_n alone
+workaround (section 14.2), and asserts hresetn alone and then rst_n alone
 while a transfer is in flight and while a read window holds a load, with an
 AHB access in the first cycle after each reset ends.
 
@@ -91,7 +91,7 @@ and release 1.4 on the same 131,072 random values of every register output,
 input port and macro output, and compares 5,183 registers by next state and
 108 outputs by value. Only ahb_hrdata[1] differs, on 21 patterns. Its new
 cone reads commit_pending_q and transfer_due_q. Of the 221 cells of its
-routed cone, the script found 45 nets at which the new function can be made
+routed cone, the script found 41 nets at which the new function can be made
 and 14 fixes with spare gates; the smallest takes three gates at
 u_ahb_regs._0432_ (cfg_req_q OR cfg_ack_sync), whose load at the STATUS
 branch of the read multiplexer moves to a new net. The edited netlist equals
