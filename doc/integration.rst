@@ -621,8 +621,9 @@ hydrangea_acq  release 1.4 configuration on the     SIGNOFF PASS  none
                built, ``--record``
 hydrangea_acq  release 1.4 full deck, ``--only      drc open      minimum
                drc``                                              density
-both           release 1.4 (``make signoff`` with   not yet run
-               ``--release`` from a clean clone)
+both           release 1.4, commit c410860          SIGNOFF PASS  minimum
+               (``make signoff`` with ``--release``               density,
+               from a clean clone)                                full deck
 both           release 1.3, commit b264d4e          SIGNOFF PASS  minimum
                                                                   density,
                                                                   full deck

@@ -76,7 +76,18 @@ The configuration plants release 1.3's read path as its fault
 (``eco/faults/release_1_3_rtl.patch``). On the RTL, the run passed on
 release 1.4 with 13,980 checks and 0 errors, and failed on release 1.3 with
 60 errors, the first in its first round, with no transfer in flight and
-STATUS read every cycle: TRANSFER read 0 in data phase 1.
+STATUS read every cycle. In the release run the planted fault failed the
+same way, with these first lines (each names the check that failed):
+
+.. code-block:: text
+
+   ERROR 993.1 ns: no transfer in flight, poll every 1: TRANSFER reads 1 in data phase 1 after the COMMIT
+   ERROR 2603.1 ns: no transfer in flight, poll every 1: TRANSFER stays 0 for 160 hclk cycles after the driver ends (1 in 8 reads, the first 1 cycles after)
+   ERROR 145133.1 ns: no transfer in flight, poll every 3: TRANSFER reads 1 in data phase 1 after the COMMIT
+   ERROR 146743.1 ns: no transfer in flight, poll every 3: TRANSFER stays 0 for 160 hclk cycles after the driver ends (1 in 7 reads, the first 1 cycles after)
+
+On release 1.3's RTL, TRANSFER read 0 in data phase 1, so the driver ended
+at once, and TRANSFER then rose for the transfer that was still to come.
 
 The directed bench status-commit runs on both releases: release 1.3's
 outcomes on its RTL (2,639 checks), and release 1.4's rule on its RTL (20,350
@@ -373,4 +384,38 @@ keeps its cells.
 12. Release run
 ===============
 
-Not run yet at this commit.
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of c410860 beside
+the lock folder ended with exit 0 in 57 minutes 38 seconds (18:54:10 to
+19:51:48). It rebuilt release 1.1's partition and top, ran release 1.2's ECO
+and both spare stages of release 1.3, passed every start check (52 checksums
+OK, the metal-only stage's start against release 1.3's release run among
+them), ran the stage, and gave the same DEF, netlist and GDS files as the
+layouts that every check above read; the hand-off's ``gds.sha256``:
+
+.. code-block:: text
+
+   50dd10d62b6abcd7b0fe9aba6fc267bec637da5b4213b6510d020353a99e51d6  acq_partition/acq_partition.gds
+   8c6f6deab8d36c3c2278437bc8596aed1b8310f0a8366916c20782369f223a2e  hydrangea_acq/hydrangea_acq.gds
+
+Its verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_partition_1_3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hydrangea_acq_1_4: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PARTIAL hydrangea_acq_eco_window (not signed off): 5 passed; not run: ...
+   SIGNOFF PARTIAL hydrangea_acq_1_4_transfer (not signed off): 5 passed; not run: ...
+
+The lock, frozen, goals and record checks passed at both levels, and the
+top's levels check read the partition's run of the same clone. The window
+and transfer-rule configurations passed their lock, design, bench, gatesim
+(both netlists) and fault checks, and all 23 lines of the own checks passed
+on the release 1.4 layouts with release 1.4's targets. The release bars
+leave the kit's extra DRC rules out above 10,000 cells; the full-deck run of
+section 9 ran them on the same top GDS.
+
+An earlier release run of ba82854, which differs from c410860 in this record
+alone, was made from a clone that had no lock folder beside it. It passed
+everything else (exit 0 in 59 minutes 24 seconds), but its lock checks
+found no lock folder beside the clone, compared nothing and were not
+applicable, so it is not the release run.
