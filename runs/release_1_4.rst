@@ -379,7 +379,9 @@ keeps its cells.
   plan, so that the three wired spares break the rule that a spare's inputs
   are tied and its outputs open.
 * CI: ``.ci/run`` on a clean clone of 2e09a19, with an empty HOME, passed
-  all 27 steps in 1,634 s. Later commits change no CI step.
+  all 27 steps in 1,634 s, and on a clean clone of 36fe383, after the
+  release run, in 1,041 s (the benches 1,039 s of it, beside the layout
+  steps).
 
 12. Release run
 ===============
