@@ -66,6 +66,7 @@ include scripts/timing_model.mk
 include scripts/shift_skew.mk
 include scripts/current_density.mk
 include tests/status_commit/status_commit.mk
+include tests/status_reset/status_reset.mk
 
 .DEFAULT_GOAL := all
 
