@@ -38,7 +38,8 @@ ahb_hwrite          in    1    50% hclk write
 ahb_hsize           in    3    50% hclk transfer size; only 2 (32 bits) is legal
 ahb_hwdata          in    32   50% hclk write data
 ahb_hready          in    1    50% hclk previous transfer complete on the bus
-ahb_hreadyout       out   1    50% hclk always 1 (no wait states)
+ahb_hreadyout       out   1    50% hclk 1, and 0 in the first cycle of an ERROR response
+                                        (section 3)
 ahb_hrdata          out   32   50% hclk read data
 ahb_hresp           out   1    50% hclk 1 = ERROR
 scan_en             in    1    shift    scan shift enable
@@ -100,8 +101,9 @@ two edges after its grant. Configuration words 3 to 31 read 0, and writes to
 the configuration region are ignored.
 
 Lane commands have no handshake. The scheduler sends CAPTURE only to a lane
-with a free buffer, TRAIN only to a lane that is not in a visit and holds a
-full buffer, and DROP only to a lane whose capture buffer it wants emptied.
+that neither captures nor holds a full buffer (the specification, section
+4.3), TRAIN only to a lane that is not in a visit and holds a full buffer, and
+DROP only to a lane whose capture buffer it wants emptied.
 
 ======= ============================================================================
 Command Effect in the lane
@@ -149,8 +151,9 @@ Address Name          Type Fields (default after hresetn)
 0x044   SHIFT1        RW   channels 0 to 31 (6 each)
 0x048   SHIFT2        RW
 0x04C   SHIFT3        RW
-0x100   SYMCOUNT0     RO   trained symbols of lane g = 0, wrapping 32-bit count; lane g is
-...     ...                lane g mod 2 of partition g div 2; SYMCOUNTg at 0x100 + 4g
+0x100   SYMCOUNT0     RO   trained symbols of lane g = 0 since rst_n, wrapping 32-bit
+...     ...                count; lane g is lane g mod 2 of partition g div 2; SYMCOUNTg
+                           at 0x100 + 4g
 0x11C   SYMCOUNT7     RO
 0x120   CHSTATE0      RO   channel c's state in [4(c mod 8)+2:4(c mod 8)] of CHSTATE(c div 8)
 ...     ...
@@ -166,7 +169,11 @@ snapshot and reset to 0 with hresetn until the first snapshot arrives.
 STATUS.ENGINE_RESET reads 1 in the first data phase after hresetn, while
 the engine's reset is synchronized again, even if rst_n was not asserted, and
 STATUS.ENGINE_CONFIGURED reads 0 until the first snapshot, at most about 20
-hclk cycles.
+hclk cycles. While rst_n holds the engine in reset, SYMCOUNT, CHSTATE and
+FRAMES keep the last snapshot taken before the reset, STATUS.ENGINE_CONFIGURED
+reads 0 and STATUS.ENGINE_RESET reads 1. The first snapshot after the release
+shows SYMCOUNT and FRAMES at 0 and every channel LOCKED, or FRESH where its
+dmd_unlocked bit is 1.
 
 4. Requests that meet
 =====================
@@ -204,6 +211,10 @@ another COMMIT's, with no transfer in working registers as they stand at the end
 flight                                COMMIT's data phase. A register written in the next data
                                       phase is not taken. TRANSFER reads 1 from the data phase
                                       after the first COMMIT's until that transfer has ended
+configuration write in the data phase the COMMIT copies the working registers at the end of
+after a COMMIT's, with no transfer in that data phase, as they stood before the write, so the
+flight                                write is not taken. It stays in the working registers
+                                      for the next COMMIT
 configuration writes after a COMMIT   a write whose data phase comes before the held COMMIT
 that is held behind a transfer        has copied the working registers is taken by that COMMIT,
                                       while TRANSFER reads 1, and reaches the engine with no

@@ -141,9 +141,12 @@ in the engine's configuration when its first sample was taken, for all of its
 ``acq_capture`` keeps a sample-parity bit for each channel, which rst_n
 clears and every valid sample of the channel toggles. A block starts only on a
 sample whose parity is 0 (even), so stored taps stay aligned to the T/2 grid
-from one visit to the next. A 32-bit cycle counter runs from rst_n. A block's
-timestamp is the counter value sampled by the port registers together with the
-block's first sample. A block is 512 consecutive samples of one channel.
+from one visit to the next. A 32-bit cycle counter is cleared by rst_n and
+counts one a clk cycle, so that a sample taken by the port registers at the
+third rising clk edge after rst_n rises, the first edge after the two of the
+reset synchronizer (section 2.3), has timestamp 0. A block's timestamp is the
+counter value sampled by the port registers together with the block's first
+sample. A block is 512 consecutive samples of one channel.
 
 3.3 Capture pipeline
 --------------------
@@ -230,13 +233,16 @@ becomes FRESH initializes the record (cmd_fresh = 1).
 Lanes are numbered g = 2p + l for lane l of partition p. The scheduler fills
 lanes in the order u_part1, u_part2, u_part0, u_part3, lane 0 before lane 1
 in each, so light loads stay next to the top region. Each lane has two
-buffers. A channel in FRESH or ACTIVE with no capture pending is eligible for
-a capture; eligible channels are served round-robin by channel number, and each
-gets the first lane in fill order that has a free buffer. A channel has at most
-one capture pending. When a lane is idle, holds a full buffer, and the
-buffer's channel has a clear lock, the scheduler issues TRAIN. Nothing is
-assigned while the engine's configuration is invalid or CTRL.ENABLE is 0;
-visits in progress then complete.
+buffers and captures one block at a time. A lane has a free buffer when it
+neither captures nor holds a captured block that waits for TRAIN or DROP, so a
+lane in a visit can capture into its other buffer. A channel in FRESH or
+ACTIVE with no capture pending is eligible for a capture; eligible channels
+are served round-robin by channel number, and each gets the first lane in
+fill order that has a free buffer. A channel has at most one capture pending.
+When a lane is idle, holds a full buffer, and the buffer's channel has a clear
+lock, the scheduler issues TRAIN. Nothing is assigned while the engine's
+configuration is invalid or CTRL.ENABLE is 0; visits in progress then
+complete.
 
 4.4 Partition enable
 --------------------
@@ -269,10 +275,37 @@ of each bin and MMA after that.
 At the end of the pass, if the pass metric is below the best metric, the best
 tap set becomes the current tap set, and the best metric, best bin, best
 frequency and best timestamp are taken from this pass. Then pass is advanced;
-if it reaches or passes PASSES, pass returns to 0 and bin is advanced. If bin then
-reaches or passes BIN_COUNT, the sweep has ended: bin returns to 0 and the end
-request carries sweep_done = 1. A range shortened below a channel's bin thus
-ends that channel's sweep after one more pass.
+if it reaches or passes PASSES, pass returns to 0 and bin is advanced. If bin
+then reaches or passes BIN_COUNT, the sweep has ended: bin returns to 0 and the
+end request carries sweep_done = 1. A range shortened below a channel's bin
+thus ends that channel's sweep once the passes of its current bin are done.
+
+PASSES and CMA_PASSES are set by software. While the taps still converge, a
+wrong bin can give a lower metric than the carrier's bin, most often a later
+bin that was trained with better taps, so a sweep can name a wrong bin. The
+best metric of such a sweep is a wrong bin's, which a THRESHOLD set as section
+7 describes rejects, and the next sweep starts from the taps already trained.
+Too few passes a bin therefore delay the hand-off. The table gives the engine
+model's trials of one unlocked channel, from the model passes run record:
+256-QAM at 30 dB SNR with the echoes of the model convergence run, a random
+carrier phase, five bins 600 to 1500 units apart with the carrier on one of
+them, and the default steps and radii.
+
+========== ====== ========================= ====================================
+CMA_PASSES PASSES First sweep names the     Frame of the carrier's bin within
+                  carrier's bin             10,000,000 cycles at THRESHOLD 4200
+========== ====== ========================= ====================================
+1          1      37 of 96                  16 of 96
+1          3      40 of 96                  96 of 96
+2          8      59 of 96                  96 of 96
+2          15     76 of 96                  96 of 96
+========== ====== ========================= ====================================
+
+Under these conditions one CMA and two MMA passes a bin suffice for the
+hand-off, and the default of one pass does not. No trial sent a frame of a
+wrong bin. The first frame came after a median of 2.35 million cycles (18 ms)
+at one CMA and two MMA passes a bin, and of 2.71 million cycles (21 ms) at two
+CMA and 13 MMA passes.
 
 5.2 Lane schedule
 -----------------
@@ -525,7 +558,9 @@ Status crosses the other way by a second four-phase handshake that the hclk
 side runs continuously: the clk side copies the lane symbol counters, the
 channel states and its flags into a snapshot on each request edge, and the hclk
 side loads its status registers from the snapshot while the acknowledge is
-high. Status registers are therefore at most about 20 hclk cycles old.
+high. While the engine runs, status registers are therefore at most about 20
+hclk cycles old. The interface document, section 3, gives what they read while
+rst_n holds the engine in reset.
 
 6.5 Transfer status
 -------------------
@@ -615,6 +650,17 @@ acq_converge reads word 17 of the channel's record and compares the best
 metric with THRESHOLD. If the best metric is below THRESHOLD it reads words 16,
 18 and 8 to 15, builds the whole frame in its own buffer, reports PENDING, and
 only then raises res_valid. Otherwise it reports that the sweep restarts.
+
+THRESHOLD is set by software for its signal's scale, between the best metric of
+a converged sweep and that of a wrong bin. A noiseless 256-QAM block at the
+scale that the default CMA_R2 and MMA_R2 set (levels of 20 a unit) gives a pass
+metric of 4357 on average, with a standard deviation of about 102 over random
+symbols, so about 6% of such blocks meet the default THRESHOLD of 4200. In the
+lane model's trials of the model passes run record, under the conditions of
+section 5.1, passes in the carrier's bin from the third sweep on gave a median
+metric of 4376 at two CMA and 13 MMA passes a bin, and no pass in a wrong bin
+gave less than 4416 with bins 600 to 1500 units apart, or 4281 with bins 200 to
+400 units apart.
 
 A frame is nine beats on the 64-bit valid/ready port, the header first and
 res_last on the ninth.

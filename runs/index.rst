@@ -67,6 +67,9 @@ reference.
 
 * model_convergence: blind convergence of the bit-exact lane model, and the
   step and threshold defaults that it set.
+* model_passes: the passes a bin that a sweep needs to name the carrier's bin,
+  the metrics of converged and wrong-bin passes, and that of a noiseless
+  constellation.
 * trial_synthesis: cell counts per level and the choice of L.
 * first_placement: both levels placed on the designed floorplan.
 * first_routing: scan, clock trees and routing of both levels, and the
