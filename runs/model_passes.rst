@@ -29,9 +29,44 @@ channel to the transaction-level engine model (model/acq_engine_model.py),
 which takes the blocks at the scheduler's times and judges each sweep end,
 with THRESHOLD 65535 (the first sweep sends the frame) or 4200 over
 10,000,000 cycles. Seeds 1 to 96 were run at each setting, four trials at a
-time. The trial scripts were kept outside the repository. The four engine runs
-over 10,000,000 cycles took 10.5 minutes together, and every other run less
-than a minute.
+time. The runs were made with model/pass_trials.py (lane model),
+model/engine_trials.py (engine model) and model/noiseless_metric.py (noiseless
+pass metric) by the commands below, and model/pass_summary.py takes the
+figures of the tables from their results. The four engine runs over 10,000,000
+cycles took 10.5 minutes together, and every other run less than a minute.
+
+.. code-block:: text
+
+   out=build/model_passes
+
+   # lane and engine models, first table and pass metrics
+   python3 model/pass_trials.py --cma 1 --passes 1 --trials 96 --sweeps 5 --out $out/lane_1_1.json
+   python3 model/pass_trials.py --cma 1 --passes 3 --trials 96 --sweeps 5 --out $out/lane_1_3.json
+   python3 model/pass_trials.py --cma 2 --passes 8 --trials 96 --sweeps 5 --out $out/lane_2_8.json
+   python3 model/pass_trials.py --cma 2 --passes 15 --trials 96 --sweeps 5 --out $out/lane_2_15.json
+   python3 model/engine_trials.py --cma 1 --passes 1 --trials 96 --cycles 200000 --out $out/engine_1_1.json
+   python3 model/engine_trials.py --cma 1 --passes 3 --trials 96 --cycles 400000 --out $out/engine_1_3.json
+   python3 model/engine_trials.py --cma 2 --passes 8 --trials 96 --cycles 1000000 --out $out/engine_2_8.json
+   python3 model/engine_trials.py --cma 2 --passes 15 --trials 96 --cycles 1500000 --out $out/engine_2_15.json
+   for setting in "1 1" "1 3" "2 8" "2 15"; do
+       set -- $setting
+       python3 model/engine_trials.py --cma $1 --passes $2 --trials 96 --threshold 4200 --cycles 10000000 \
+           --out $out/engine_$1_$2_4200.json
+   done
+
+   # carrier phase at 60 dB SNR
+   for phase in 0 0.2 0.4 0.6 0.785 1.0 1.2 1.4; do
+       python3 model/pass_trials.py --cma 2 --passes 8 --snr 60 --trials 24 --phase $phase --out $out/phase_$phase.json
+   done
+   python3 model/pass_trials.py --cma 2 --passes 8 --snr 60 --trials 48 --sweeps 3 --phase 0.3 --out $out/phase_2_8.json
+   python3 model/pass_trials.py --cma 1 --passes 3 --snr 60 --trials 48 --sweeps 3 --phase 0.3 --out $out/phase_1_3.json
+   python3 model/pass_trials.py --cma 2 --passes 8 --snr 60 --trials 48 --sweeps 3 --out $out/snr60_2_8.json
+   python3 model/pass_trials.py --cma 1 --passes 3 --snr 60 --trials 48 --sweeps 3 --out $out/snr60_1_3.json
+
+   # bins 200 to 400 units apart, noiseless metric, summary
+   python3 model/pass_trials.py --cma 2 --passes 8 --trials 48 --sweeps 3 --steps 200 400 --out $out/steps_200_400.json
+   python3 model/noiseless_metric.py --seeds 1 2 --blocks 50000 --out $out/noiseless.txt
+   python3 model/pass_summary.py $out/*.json --out $out/summary.txt
 
 2. Results
 ==========
