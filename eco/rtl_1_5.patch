@@ -35,7 +35,7 @@ diff -u a/rtl/acq_ahb_regs.sv b/rtl/acq_ahb_regs.sv
 diff -u a/rtl/acq_capture.sv b/rtl/acq_capture.sv
 --- a/rtl/acq_capture.sv
 +++ b/rtl/acq_capture.sv
-@@ -240,10 +240,16 @@
+@@ -240,10 +240,17 @@
      end
    end
  
@@ -43,8 +43,9 @@ diff -u a/rtl/acq_capture.sv b/rtl/acq_capture.sv
 -    for (int c = 0; c < CHANNELS; c++) begin
 -      if (!shift_frozen[c] && shift_q[c] != cfg_shift[c*4 +: 4]) begin
 -        shift_q[c] <= cfg_shift[c*4 +: 4];
-+  // The copy is reset, since it loads only a value that differs from its
-+  // own and an unknown start would never load in a four-state simulation.
++  // The copy is reset, and so is the engine's shift that it follows, since
++  // it loads only a value that differs from its own: from an unknown start
++  // a four-state simulation would never load it.
 +  always_ff @(posedge capture_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      shift_q <= '0;
@@ -56,6 +57,35 @@ diff -u a/rtl/acq_capture.sv b/rtl/acq_capture.sv
        end
      end
    end
+diff -u a/rtl/acq_config_cdc.sv b/rtl/acq_config_cdc.sv
+--- a/rtl/acq_config_cdc.sv
++++ b/rtl/acq_config_cdc.sv
+@@ -86,6 +86,17 @@
+   // --------------------------------------------------------------------------
+   // Configuration copy
+   // --------------------------------------------------------------------------
++  // The shift field is reset with the engine, because the capture shift copy
++  // compares against it at the capture gate's wake-up edges after reset,
++  // before any transfer has loaded it.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      cfg_shift <= '0;
++    end else if (load) begin
++      cfg_shift <= committed_shift;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (load) begin
+       cfg_enable     <= committed_enable;
+@@ -100,7 +111,6 @@
+       cfg_cma_passes <= committed_cma_passes;
+       cfg_threshold  <= committed_threshold;
+       cfg_timeout    <= committed_timeout;
+-      cfg_shift      <= committed_shift;
+     end
+   end
+ 
 diff -u a/rtl/acq_scheduler.sv b/rtl/acq_scheduler.sv
 --- a/rtl/acq_scheduler.sv
 +++ b/rtl/acq_scheduler.sv
