@@ -312,14 +312,18 @@ flat-timing:
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
+# Each run holds both resets, commits one-visit sweeps, unlocks five
+# channels and stalls the result port, about 20,000 clk cycles in all. It
+# fails on an unknown control output and unless a whole frame is taken with
+# res_data known.
 OWN_RESET := $(OWN)/reset_x
 OWN_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # $(call own_reset_x,NAME,SOURCES): one simulation of the reset bench
 define own_reset_x
 	mkdir -p $(OWN_RESET)
-	printf '%s\n' +define+FUNCTIONAL $(OWN_SRAM_MODELS) $(OWN_CELL_MODELS) $(2) tests/own/reset_x_tb.sv \
-	  > $(OWN_RESET)/$(1).f
+	printf '%s\n' +define+FUNCTIONAL $(OWN_SRAM_MODELS) $(OWN_CELL_MODELS) $(2) tb/acq_stimulus_pkg.sv \
+	  tests/own/reset_x_tb.sv > $(OWN_RESET)/$(1).f
 	$(call own_four_state,$(OWN_RESET)/$(1).f,reset_x_tb,$(OWN_RESET)/$(1).log) \
 	  || { grep -h "^RESET-X\|rror" $(OWN_RESET)/$(1).log | head -20; echo "FAIL reset-x: $(1)"; exit 1; }
 	grep -h "^RESET-X" $(OWN_RESET)/$(1).log
@@ -439,8 +443,9 @@ layout-wells:
 # with a verdict of its own.
 OWN_NEGATIVE := $(OWN)/negative
 OWN_NEGATIVES := negative-power-ratios negative-sram-power negative-gating-share negative-ir-drop \
-                 negative-flat-timing negative-reset-x negative-scan-flush negative-floorplan-figures \
-                 negative-layout-grid negative-layout-wells negative-views negative-rtl-trace-compare
+                 negative-flat-timing negative-reset-x negative-reset-x-frame negative-scan-flush \
+                 negative-floorplan-figures negative-layout-grid negative-layout-wells negative-views \
+                 negative-rtl-trace-compare
 
 .PHONY: $(OWN_NEGATIVES)
 
@@ -570,13 +575,26 @@ negative-flat-timing:
 	$(call own_expect_fail,flat-timing,$(call own_flat_timing,slow,tests/own/flat_timing/short_period.sdc,\
 	  $(OWN_NEGATIVE)/flat_timing_slow.log) || { grep -h "^FAIL" $(OWN_NEGATIVE)/flat_timing_slow.log; exit 1; })
 
-# the RTL with the reset of res_valid's register taken out
+# the RTL with the reset of res_valid's register taken out, from whichever
+# copy of the RTL the check runs on
+OWN_CONVERGE_RTL = $(filter %acq_converge.sv,$(OWN_RTL))
+
 negative-reset-x:
 	mkdir -p $(OWN_NEGATIVE)/rtl
-	sed "0,/res_valid_q *<= 1'b0;/{/res_valid_q *<= 1'b0;/d}" rtl/acq_converge.sv > $(OWN_NEGATIVE)/rtl/acq_converge.sv
-	! cmp -s rtl/acq_converge.sv $(OWN_NEGATIVE)/rtl/acq_converge.sv
+	sed "0,/res_valid_q *<= 1'b0;/{/res_valid_q *<= 1'b0;/d}" $(OWN_CONVERGE_RTL) > $(OWN_NEGATIVE)/rtl/acq_converge.sv
+	! cmp -s $(OWN_CONVERGE_RTL) $(OWN_NEGATIVE)/rtl/acq_converge.sv
 	$(call own_expect_fail,reset-x,$(MAKE) --no-print-directory -f Makefile -f scripts/own.mk reset-x-rtl \
-	  OWN_RESET=$(OWN_NEGATIVE)/reset_x OWN_RTL='$(subst rtl/acq_converge.sv,$(OWN_NEGATIVE)/rtl/acq_converge.sv,$(OWN_RTL))')
+	  OWN_RESET=$(OWN_NEGATIVE)/reset_x OWN_RTL='$(patsubst %acq_converge.sv,$(OWN_NEGATIVE)/rtl/acq_converge.sv,$(OWN_RTL))')
+	@grep -q "^RESET-X unknown at" $(OWN_NEGATIVE)/reset-x.log \
+	  || { echo "own-negative: reset-x did not fail on an unknown output"; exit 1; }
+
+# Release 1.4's RTL, whose capture shift copy never loads from an unknown
+# start. It must fail on the frame or an output, not on a build error.
+negative-reset-x-frame: metal-rtl
+	$(call own_expect_fail,reset-x-frame,$(MAKE) --no-print-directory -f Makefile -f scripts/own.mk reset-x-rtl \
+	  OWN_RESET=$(OWN_NEGATIVE)/reset_x_frame OWN_RTL='$(METAL_RTL)')
+	@grep -q "^RESET-X no whole frame\|^RESET-X unknown at" $(OWN_NEGATIVE)/reset-x-frame.log \
+	  || { echo "own-negative: reset-x-frame did not fail on the frame or an output"; exit 1; }
 
 # the partition's chain 0 listed one flop short
 negative-scan-flush: $(OWN)/cells.v
