@@ -62,6 +62,7 @@ include scripts/own.mk
 include eco/eco.mk
 include spare/spare.mk
 include metal/metal.mk
+include relayout/relayout.mk
 include scripts/timing_model.mk
 include scripts/shift_skew.mk
 include scripts/current_density.mk
@@ -96,7 +97,7 @@ TOP_LEFS       := $(TECH_LEF) $(CELL_LEF) $(call SRAM_LEF,$(CONTEXT_SRAM)) $(PAR
         views-partition views-top chains check-route check-floorplan check-gds handoff pictures \
         equivalence early bench signoff ci clean
 
-all: handoff eco-handoff spare-handoff metal-handoff
+all: relayout-handoff
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -413,25 +414,21 @@ bench:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level from a clean build to its GDS, release 1.1's top, its release
-# 1.2 ECO, both levels' release 1.3 spare stages and release 1.4's
-# metal-only ECO, then sign-off of release 1.3's partition, release 1.4's
-# top, release 1.2's commit-window run (eco-window) and release 1.4's
-# transfer-rule run (metal-transfer), with the project's own checks on the
-# release 1.4 layouts (metal-own-checks in metal/metal.mk) beside them, since
-# they read only the layouts. A missing own-checks target fails the run.
-# SIGNOFF_ARGS=--release runs the release bars.
+# Release 1.5 from a clean build to its GDS: the partition's own flow and its
+# release 1.3 spare stage, and the top laid out anew from release 1.5's RTL
+# with its spare stage. Then sign-off of release 1.3's partition, release
+# 1.5's top and its run configuration, with the project's own checks on the
+# release 1.5 layouts (relayout-own-checks in relayout/relayout.mk) beside
+# them, since they read only the layouts. A missing own-checks target fails
+# the run. SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory eco-handoff
-	$(MAKE) --no-print-directory spare-handoff
-	$(MAKE) --no-print-directory metal-handoff
+	$(MAKE) --no-print-directory relayout-handoff
 	status=0; \
-	if $(MAKE) -f Makefile -f scripts/own.mk -n metal-own-checks > /dev/null 2>&1; then \
-	  ( $(MAKE) --no-print-directory -f Makefile -f scripts/own.mk metal-own-checks > $(BUILD)/own_checks.log 2>&1; \
+	if $(MAKE) -f Makefile -f scripts/own.mk -n relayout-own-checks > /dev/null 2>&1; then \
+	  ( $(MAKE) --no-print-directory -f Makefile -f scripts/own.mk relayout-own-checks > $(BUILD)/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD)/own_checks.status ) & \
 	  own=$$!; \
 	else \
@@ -439,9 +436,8 @@ signoff:
 	fi; \
 	signoff run -j $(TOOL_THREADS) signoff/$(PARTITION)_1_3.toml $(SIGNOFF_ARGS) --out build/signoff/$(PARTITION)_1_3 \
 	  || status=1; \
-	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_4.toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_1_4 || status=1; \
-	$(MAKE) --no-print-directory eco-window || status=1; \
-	$(MAKE) --no-print-directory metal-transfer || status=1; \
+	signoff run -j $(TOOL_THREADS) signoff/$(TOP)_1_5.toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_1_5 || status=1; \
+	$(MAKE) --no-print-directory relayout-timeout || status=1; \
 	if [ -n "$$own" ]; then \
 	  wait $$own || true; \
 	  cat $(BUILD)/own_checks.log; \
@@ -454,19 +450,19 @@ signoff:
 # ----------------------------------------------------------------------------
 # Every step runs and prints its time, and the run fails at the end if any
 # step failed. The levels' layout steps run one after the other, since the
-# top takes the partition's routed views, and the release 1.2 ECO follows
-# the top's routing, the spare stages follow both, and release 1.4's
-# metal-only ECO follows the spare stages. The benches read only the RTL, so
-# they run beside them, and their log is printed when they end.
-CI_STEPS := synth place-partition route-partition views-partition place-top route-top \
-            eco-synth eco-route eco-equivalence spare-partition spare-views spare-equivalence spare-check-gds \
-            metal-synth metal-route metal-equivalence metal-views metal-check-gds metal-masks \
-            views-top chains check-floorplan check-route check-gds early equivalence
+# top takes the partition's routed views: the partition's flow and its
+# release 1.3 spare stage, then release 1.5's top and its spare stage. The
+# benches read only the RTL, so they run beside them, and their log is
+# printed when they end.
+CI_STEPS := synth-partition place-partition route-partition views-partition spare-partition relayout-partition-views \
+            relayout-synth relayout-place relayout-route relayout-spare relayout-views relayout-chains \
+            relayout-check-gds relayout-check-floorplan relayout-check-route relayout-early \
+            relayout-partition-equivalence relayout-equivalence
 
 ci:
 	@mkdir -p $(BUILD); \
 	( start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory bench eco-bench spare-bench metal-bench > $(BUILD)/ci_bench.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  if $(MAKE) --no-print-directory relayout-bench > $(BUILD)/ci_bench.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "$$result $$(( $$(date +%s) - start ))" > $(BUILD)/ci_bench.result ) & \
 	bench=$$!; \
 	failed=""; \

@@ -110,6 +110,29 @@ hydrangea_acq_1_4,setup_slack_ns,0.28417
 hydrangea_acq_1_4,synth_cells,22616
 hydrangea_acq_1_4,timed_endpoints,26260
 hydrangea_acq_1_4,wire_length_um,4.30283e+06
+hydrangea_acq_1_5,bench_cycles_per_lane_symbol,48.41
+hydrangea_acq_1_5,bench_idle_end_ns,200456
+hydrangea_acq_1_5,bench_idle_start_ns,76072.5
+hydrangea_acq_1_5,bench_lane_cycles_per_symbol_worst,48.41
+hydrangea_acq_1_5,bench_partial_cycles_per_symbol,24.33
+hydrangea_acq_1_5,bench_partial_end_ns,291669
+hydrangea_acq_1_5,bench_partial_start_ns,58301.1
+hydrangea_acq_1_5,bench_workload_end_ns,330634
+hydrangea_acq_1_5,bench_workload_start_ns,50613.1
+hydrangea_acq_1_5,cell_area_um2,672974
+hydrangea_acq_1_5,core_area_um2,5.72911e+06
+hydrangea_acq_1_5,die_area_um2,7.40711e+06
+hydrangea_acq_1_5,die_aspect,4
+hydrangea_acq_1_5,excepted_endpoints,1888
+hydrangea_acq_1_5,exceptions,14
+hydrangea_acq_1_5,hold_slack_ns,0.082669
+hydrangea_acq_1_5,max_delays_ns,7.773
+hydrangea_acq_1_5,period_ns,7.773
+hydrangea_acq_1_5,power_mw,172.852
+hydrangea_acq_1_5,setup_slack_ns,0.251662
+hydrangea_acq_1_5,synth_cells,25458
+hydrangea_acq_1_5,timed_endpoints,28168
+hydrangea_acq_1_5,wire_length_um,4.31261e+06
 hydrangea_acq_eco,bench_cycles_per_lane_symbol,48.41
 hydrangea_acq_eco,bench_idle_end_ns,200456
 hydrangea_acq_eco,bench_idle_start_ns,76072.5

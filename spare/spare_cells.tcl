@@ -149,6 +149,12 @@ remove_fillers
 # new cells find their places.
 set centres [lmap group $groups {[lindex $group 2 0] getLocation}]
 set reach [expr {60 * $units}]
+
+# With SPARE_WHOLE_SHAPES at 1 a wire is tested by its whole extent, so that
+# a long wire that starts beyond the reach still blocks the sites that it
+# crosses near a centre. Without it only a shape's lower left corner is
+# tested, as for release 1.3's partition, which is rebuilt that way.
+set whole_shapes [expr {[info exists ::env(SPARE_WHOLE_SHAPES)] && $::env(SPARE_WHOLE_SHAPES)}]
 set low_layers {Metal1 Via1 Metal2}
 set blockages {}
 set shape [odb::dbShape]
@@ -174,7 +180,12 @@ foreach net [$block getNets] {
     set y1 [$shape yMax]
     foreach centre $centres {
       lassign $centre cx cy
-      if {abs($cx - $x0) < $reach && abs($cy - $y0) < $reach} {
+      if {$whole_shapes} {
+        set near [expr {$x0 < $cx + $reach && $x1 > $cx - $reach && $y0 < $cy + $reach && $y1 > $cy - $reach}]
+      } else {
+        set near [expr {abs($cx - $x0) < $reach && abs($cy - $y0) < $reach}]
+      }
+      if {$near} {
         lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $units / 2}] $y0 [expr {$x1 + $units / 2}] $y1]
         break
       }
