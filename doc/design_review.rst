@@ -512,3 +512,92 @@ u_ahb_regs._0432_ keeps its function, and the freed tie nets keep their tie
 cells and 3 and 6 loads of unused spares. A read-window flag held while its
 lane's clock is gated was not examined.
 
+
+7. Release 1.5's faults and the review of their mends
+=====================================================
+
+Three faults of release 1.4's RTL were found after its release, FX-1 to
+FX-3 below. Their mends (specification, sections 4.1, 6.4 and 9.2) were
+reviewed before the release 1.5 sign-off from the specification, the
+interface document and the RTL of both releases alone, by reasoning and
+with benches of the scheduler, the status and configuration crossings with
+synchronizer models that allow one extra cycle of resolution, and the
+capture path. The review ran 16 time-out cases on each release (163 exits
+to FRESH on release 1.5, every one exact, and 14 of the 16 cases failing on
+release 1.4), thousands of hresetn pulses of every width from less than a
+cycle to 3 cycles, alone and with rst_n (no copy on release 1.5 within one
+clk period of a load, the closest 20.0 ns after it), and 18 capture runs of
+160 to 352 blocks, in which every block used the shift that the engine held
+in the cycle before its first sample. The table gives the faults and the
+review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FX-1
+     - With TIMEOUT 2, channel 27, handed off 2,753 cycles after channel
+       1, left HANDED together with it, 5,449 cycles after its own accept,
+       since every channel counted ticks of one prescaler that ran while
+       any channel was HANDED.
+     - moderate
+     - Each channel has its own 12-bit prescaler, cleared in PENDING, and
+       leaves HANDED exactly TIMEOUT x 4096 cycles after its entry.
+     - the bench run handoff_timeout, which fails with release 1.4's
+       time-out planted back
+   * - FX-2
+     - After an hresetn pulse of one hclk cycle the slave raised a status
+       request at once and took the acknowledge that the clk side still
+       held for the cut request, and copied the snapshot as little as
+       0.64 ns after the clk side reloaded it.
+     - serious
+     - Status requests wait after hresetn for the 8 settle cycles that
+       commits wait, and then for the synchronized acknowledge to read 0.
+     - own check status-reset (48,000 pulses of hresetn and rst_n, 0
+       failures; 7,829 failures on release 1.4)
+   * - FX-3
+     - In a four-state simulation res_valid and res_last turned unknown
+       with the first frame, since the capture shift copy had no reset and
+       loads only a changed value. Resetting the copy alone kept the RTL
+       known, but in the netlists the capture gate's wake-up edges after
+       reset compared it with the engine's unloaded shift and made it
+       unknown again.
+     - moderate
+     - The capture shift copy and the engine's shift field are reset with
+       rst_n. No other register was found that loads only a value that
+       differs from its own.
+     - own check reset-x, carried through five frames on the RTL and the
+       routed netlists; negative-reset-x-frame on release 1.4's RTL
+   * - RV-1
+     - An rst_n pulse shorter than about two clk cycles, after the hclk
+       side has sampled an acknowledge and before its request falls, ends
+       the engine reset while the request is still 1, so the clk side
+       answers it again. The next status request takes that answer, or a
+       held commit's copy changes 1.7 to 5.5 ns before the clk side loads
+       it. The same holds for release 1.4.
+     - moderate
+     - rst_n must stay asserted for at least 3 clk cycles (specification,
+       section 2.3, and the integration datasheet, section 5); the
+       crossing waivers rest on that width. The review saw no failure
+       with pulses of 16 ns or more. The RTL is unchanged.
+     - own check status-reset (rst_n pulses of 1, 2 and 4 clk cycles, zero
+       delay, passing); the review's runs with an extra synchronizer cycle
+   * - RV-2
+     - Neither section 4.1 nor the interface document said which TIMEOUT
+       a running time-out uses when software commits a new one.
+     - missing statement
+     - Section 4.1: the TIMEOUT held in the channel's last PENDING cycle.
+     - the review's scheduler runs (a commit while a channel is HANDED)
+   * - RV-3
+     - Section 4.1 said that a rising status bit in HANDED gives FRESH,
+       but a bit cannot rise in HANDED, since its fall moves the channel
+       to LOCKED at the next edge.
+     - unclear statement
+     - Section 4.1: a bit that falls and rises again in HANDED takes the
+       channel through LOCKED to FRESH.
+     - the review's scheduler runs (a one-cycle low pulse in HANDED)

@@ -75,7 +75,10 @@ corner.
 
 Each domain has its own active-low reset. rst_n is asserted asynchronously and
 released through a two-flop synchronizer at the top (``acq_reset_sync``);
-test_mode bypasses the synchronizer. hresetn is released synchronously to hclk
+test_mode bypasses the synchronizer. rst_n must stay asserted for at least 3
+clk cycles (23.3 ns). A shorter pulse can end the engine reset while the hclk
+side still holds a configuration or status request that the clk side had
+answered before the reset, and the clk side then answers it a second time. hresetn is released synchronously to hclk
 by the fabric, as the AHB protocol requires, so the hclk domain uses it
 directly, and recovery and removal are timed against hclk.
 
@@ -192,8 +195,8 @@ HANDED  5    the frame was accepted; waits for the status bit to fall or for
 
 The transitions are:
 
-* LOCKED to FRESH when the status bit rises. A rising bit in HANDED also gives
-  FRESH.
+* LOCKED to FRESH when the status bit rises. A bit that falls and rises again
+  in HANDED takes the channel through LOCKED to FRESH.
 * FRESH or ACTIVE to LOCKED when the status bit falls. A visit or capture in
   progress is dropped at its block boundary, and no frame is sent.
 * FRESH to ACTIVE at the end of the channel's first visit.
@@ -206,8 +209,14 @@ The transitions are:
   and rose), the channel goes to FRESH instead, and if the bit is 0 when the
   frame is accepted, it goes to LOCKED. No lane is assigned during JUDGING or
   PENDING.
-* HANDED to FRESH when the time-out (TIMEOUT x 4096 cycles) runs out with the
-  bit still 1, and to LOCKED when the bit falls.
+* HANDED to FRESH when the time-out runs out with the bit still 1, and to
+  LOCKED when the bit falls. A channel enters HANDED at the clk edge after the
+  one that takes res_last of its frame, and its time-out ends exactly
+  TIMEOUT x 4096 cycles after that entry (one cycle for TIMEOUT 0). Each
+  channel counts its own time-out, so hand-offs of other channels do not
+  shorten it. The time-out is the TIMEOUT that the engine holds in the
+  channel's last PENDING cycle, and a later commit applies to later
+  hand-offs only.
 * A change of the status bit during JUDGING is applied after the verdict. The
   channel goes to LOCKED if the bit is 0 and to FRESH if it fell and rose, and
   no frame is sent.
@@ -562,6 +571,16 @@ high. While the engine runs, status registers are therefore at most about 20
 hclk cycles old. The interface document, section 3, gives what they read while
 rst_n holds the engine in reset.
 
+A reset of hresetn alone clears status_req while the clk side may still hold
+status_ack at 1 for the request that the reset cut, and may still answer it
+with a load. After hresetn the hclk side therefore raises no status request
+for the same 8 hclk cycles as a commit, and then only once its synchronized
+status_ack reads 0. At the rated clock periods the clk side drops status_ack
+within 4 clk cycles of the request's fall, so each copy takes the
+acknowledge of its own request and a snapshot that has held still since the
+clk edge that raised it. The status registers keep their reset values until
+that first copy.
+
 6.5 Transfer status
 -------------------
 
@@ -798,9 +817,11 @@ Behind the open gates three register groups load only when their value can
 be read. The port sample registers load a sample only for a channel that has
 an armed lookup entry, or one that arm_valid arms at the next edge, so the
 normalization logic is quiet for every other channel. The capture shift copy
-loads only a changed value. A channel's hand-off time-out loads its start
-value in state PENDING, the only state that leads to HANDED, and holds in the
-states that do not read it.
+loads only a changed value, and rst_n resets it to 0, so that it also loads
+in a four-state simulation from an unknown start. A channel's hand-off
+time-out and its prescaler load their start values in state PENDING, the
+only state that leads to HANDED, and hold in the states that do not read
+them.
 
 9.3 Reset, wake-up and scan
 ---------------------------
@@ -1099,6 +1120,47 @@ mutants                         26 of 30 and 16 of 20 by the top bench alone,
                                 at both levels
 =============================== ==============================================
 
+Release 1.5 corrects three faults of release 1.4's RTL: the hand-off
+time-out of section 4.1, the status request after hresetn of section 6.4 and
+the reset of the capture shift copy of section 9.2. Its top is laid out anew
+(section 16), and its partition is release 1.3's. Its targets are these.
+
+=============================== ==============================================
+Target of release 1.5           Value
+=============================== ==============================================
+sign-off                        SIGNOFF PASS at both levels in both modes,
+                                the partition under release 1.3's
+                                configuration and the top under release 1.5's
+hand-off time-out               the bench run handoff_timeout fails with
+                                release 1.4's time-out planted back and
+                                passes on release 1.5's RTL, its synthesized
+                                netlist and the routed netlist
+status crossing                 the directed bench status_reset finds no copy
+                                within one clk period of a snapshot load and
+                                no acknowledge older than its request on
+                                release 1.5's RTL, and fails on release 1.4's
+reset                           the four-state reset check, carried through a
+                                result frame, passes on release 1.5's RTL and
+                                netlists and fails on release 1.4's RTL
+pins and outline                the top's outline and every pin of its
+                                abstract as in release 1.4
+setup and hold                  at least +0.15 ns and +0.04 ns at both levels
+                                and in the flat check
+idle and partial load           at most 10% and 33% of full load
+flops behind a clock gate       at least 97%, spare flops counted apart
+static IR drop                  within each level's share, and within 2% for
+                                both levels at 1.25 times full load
+grid current density            every supply segment and via at most its
+                                layer's DC limit at 1.25 times full load
+timing views                    every arc within 20 ps or 3% of the flat
+                                figure, whichever is larger
+full DRC deck                   no marker at the top with the kit's extra and
+                                density rules, but minimum-density rules that
+                                the chip's fill meets
+mutants                         26 of 30 and 16 of 20 by the top bench alone,
+                                at both levels
+=============================== ==============================================
+
 14. Spare cells
 ===============
 
@@ -1157,7 +1219,11 @@ acq_partition  29      319        31,734 (1.01%)       1% of the logic cells;
                                                        24 groups reach every
                                                        register
 hydrangea_acq  45      491        30,834 (1.59%)       the distance: 39
-                                                       groups among the
+(release 1.3)                                          groups among the
+                                                       registers, 6 in the
+                                                       channels
+hydrangea_acq  44      480        34,241 (1.40%)       the distance: 38
+(release 1.5)                                          groups among the
                                                        registers, 6 in the
                                                        channels
 ============== ======= ========== ==================== ======================
@@ -1224,3 +1290,32 @@ are routed on Metal2 to Metal4, and the stage stops if any of them had wire or
 a via on Via4 or above before, so every mask from Via4 up keeps its shapes.
 These numbers are the goals of the release 1.4 sign-off configuration: no
 cell added, removed, resized or moved, and at most eight nets rerouted.
+
+16. Layout of release 1.5
+=========================
+
+Release 1.5's time-out adds a 12-bit prescaler to each of the 32 channels,
+which is 372 registers more than release 1.4 and about 2,900 more cells in
+all, so the top is laid out anew rather than by an ECO. The top's own flow,
+floorplan, pin, grid, clock and repair scripts run unchanged on release 1.5's
+synthesized netlist, around release 1.3's partition, whose abstract and timing
+views the top reads. The spare stage of section 14 then runs on the routed top
+with release 1.3's plan settings (28 groups and the corridor groups, the same
+mix, tie fan-out and distance limit), among the new layout's registers.
+
+Two settings of the spare stage differ from release 1.3's, both found on
+this layout. The capture logic fills the rows under the sample pins from
+1198 to 1300 um to 75 to 93% of their area, and the rows below them are the
+context banks' halo, so a group centred low in that band finds no 35 free
+sites for its flop within 60 um; the rows above 1300 um keep gaps of 15 to
+49 um. Group centres therefore keep out of the band from 1190 to 1265 um in
+the top region. The stage also blocks the sites under a held wire wherever
+the wire passes within reach of a centre, and not only where it begins,
+since a long Metal2 wire of ahb_hwdata[1] otherwise shut in a new
+inverter's input in the west strip.
+
+The scripts of the earlier stages that the new top no longer needs stay in
+the tree but outside the build: release 1.2's functional ECO, release 1.3's
+spare stage of the top and release 1.4's metal-only ECO. The partition's
+spare stage stays in the build, since release 1.5 keeps release 1.3's
+partition.

@@ -40,6 +40,10 @@ partition, release 1.3       c0f716d spare stage   +0.352    0.000     +0.068   
 spares
 top, release 1.3 spares      c0f716d spare stage   +0.256    0.000     +0.112    n/a      0     608,940
 top, release 1.4 metal ECO   aebd459 metal stage   +0.256    0.000     +0.112    n/a      0     608,940
+top, release 1.5, first      n/a     ECO           +0.253    0.000     +0.115    571      0     n/a
+layout
+top, release 1.5 layout      6c672de ECO           +0.284    0.000     +0.114    403      0     n/a
+top, release 1.5 spares      6c672de spare stage   +0.284    0.000     +0.114    n/a      0     672,974
 ============================ ======= ============= ========= ========= ========= ======== ===== ============
 
 The partition's final layout is that of cfba88d: the clean build of 4afecf0
@@ -56,7 +60,12 @@ incremental and reports no overflow. The release 1.3 rows give the spare
 stage's own slack at the corners' capacitance after the tie nets were routed,
 and the sign-off command's cell area; the release 1.4 row likewise, after
 its eight nets were routed, on the layout that make built at aebd459 from
-the stage of 56c0029 and 0f6208c.
+the stage of 56c0029 and 0f6208c. The first release 1.5 layout ran on the
+RTL of 9d6ad62 with the layout targets before they were committed, and its
+four-state netlist run failed (``runs/release_1_5.rst``); its areas were not
+kept. The release 1.5 rows give the global route's overflow before detailed
+routing, the sizing ECO's and the spare stage's own slack at the corners'
+capacitance, and the sign-off command's cell area.
 Synthesis slack is the
 synthesis tool's own figure with ideal clocks and fan-out wire loads before
 any repair. Hold before the clock tree is not repaired and is listed only for
@@ -102,6 +111,9 @@ reference.
   run and its fault, the plan and the metal-only stage, what failed on the
   way, the frozen figures against the goals, the changed masks, the changed
   path's timing, the full-deck DRC run, and the release run.
+* release_1_5: the three RTL faults of release 1.4, their tests and
+  review, the new top's layout and spare stage, and the sign-off of release
+  1.5.
 
 The sign-off command's figures of each whole run with ``--record`` stand in
 ``signoff.csv``.
