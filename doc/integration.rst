@@ -19,49 +19,62 @@ ports and registers are given in the specification and the interface
 document. This datasheet gives what the chip needs to place, connect, time,
 supply and test it.
 
-This is the datasheet of release 1.4. Release 1.4 corrects STATUS.TRANSFER
-(erratum 14.1, fixed in 1.4) by a change of the metal masks alone on release
-1.3's routed top: three spare gates of group spare_07 are wired to OR the
-STATUS branch of the read multiplexer with two registers of the hclk side,
-one input of that multiplexer is moved to them, and eight nets are routed on
-Metal2 to Metal4. No cell is added, removed, moved or resized, and the
-partition is release 1.3's. The function is release 1.2's but for
-STATUS.TRANSFER, whose rule the interface document gives in section 4 and
-the specification in section 6.5. Layout figures come from the release 1.4
-layouts that ``make metal-handoff`` builds, and sign-off figures from the
-sign-off command's whole runs on them. The state of sign-off is in section
-12, and section 11 lists what chip integration receives and which masks
-change.
+This is the datasheet of release 1.5. Release 1.5 mends three faults of
+release 1.4's RTL, which errata 14.3 to 14.5 describe:
 
-The pins, the outline, the supply taps, the clock tree and the placement of
-both levels are release 1.3's. The table gives what chip integration takes
-again.
+* each channel counts its own hand-off time-out and leaves HANDED exactly
+  TIMEOUT x 4096 cycles after its entry (the specification, section 4.1)
+* after hresetn the AHB slave raises no status request until its 8 settle
+  cycles have passed and the synchronized acknowledge reads 0 (the
+  specification, section 6.4)
+* rst_n resets the capture shift copy and the engine's shift field (the
+  specification, section 9.2)
+
+Each channel's own prescaler adds 372 registers, so the top is laid out anew
+rather than by an ECO. The top's own flow, floorplan and scripts run on
+release 1.5's synthesized netlist around release 1.3's partition, and release
+1.3's spare stage places the top's spare groups again (the specification,
+section 16). The partition is release 1.3's, rebuilt byte for byte. The
+function is release 1.4's but for the three mends. rst_n must stay asserted
+for at least 3 clk cycles, in this release and every earlier one (section 5
+and erratum 14.6). Layout figures come from
+the release 1.5 layouts that ``make relayout-handoff`` builds, and sign-off
+figures from the sign-off command's whole runs on them. The state of
+sign-off is in section 12, and section 11 lists what chip integration
+receives.
+
+The outline is release 1.4's, and every one of the abstract's 323 pins,
+the supply taps among them, has release 1.4's layer, shape and direction.
+Only the pins' antenna figures differ. Every other view of the top is new,
+and the partition's views are release 1.3's. The table gives what chip
+integration takes again.
 
 ======================== ====================================================
-View of hydrangea_acq    Release 1.4
+View of hydrangea_acq    Release 1.5
 ======================== ====================================================
-GDS                      new: Metal1 to Metal4 and Via1 to Via3 differ from
-                         release 1.3's (section 11); every other layer, Via4
-                         and Metal5 up included, is equal
-routed netlist           new: the same cells; three spare cells of group
-                         spare_07 take new inputs, one input of
-                         u_ahb_regs._1312_ is moved, two tie nets lose loads
-timing model, SPEF       new, from the release 1.4 layouts; the same pins and
-                         arcs, ahb_hrdata[1]'s clock-to-output unchanged
-                         (section 7)
-constraints by mode      release 1.3's, byte for byte
-scan chains              release 1.3's, byte for byte
-abstract (LEF)           new file: the same pins, Metal3 obstructions that
-                         follow the new wires
+GDS                      new layout: every layer from Activ to TopMetal1
+                         differs from release 1.4's, and TopVia2 and
+                         TopMetal2, which hold only the supply taps, are
+                         equal (section 11); the partition and SRAM layouts
+                         inside it are release 1.3's
+routed netlist           new, from release 1.5's RTL: 5,555 registers
+                         against release 1.4's 5,183, and 44 spare groups
+                         placed again (section 13)
+timing model, SPEF       new, from the release 1.5 layouts; the same pins and
+                         arcs, with new figures (section 7)
+constraints by mode      new file: release 1.4's budgets and exceptions on
+                         new reference pins (section 11)
+scan chains              new: the same eight chains, 43 to 48 flops longer
+                         at the top (section 9)
+abstract (LEF)           new file: the same pins and outline, new antenna
+                         figures and obstructions
 acq_partition views      release 1.3's, byte for byte
 ======================== ====================================================
 
-Release 1.3, the block as it was handed over for tape-out, has release 1.2's
-function. It added spare cells to both levels for fixes in metal alone
-(section 13), by a scripted stage on each level's released routed database:
-release 1.1's partition, whose layout is that of commit cfba88d, and release
-1.2's ECO'd top. Its pins, outline and supply taps are release 1.2's, and
-the partition's abstract equals release 1.1's byte for byte.
+Release 1.4 corrected STATUS.TRANSFER (erratum 14.1) by a change of the metal
+masks alone on release 1.3's routed top. Release 1.3, the block as it was
+handed over for tape-out, added spare cells to both levels for fixes in metal
+alone (section 13).
 
 2. Outline and neighbours
 =========================
@@ -90,12 +103,13 @@ u_part3          4408.80 to 5443.20      partition, placed R0
 
 Along the north and south edges a band of 30.24 um carries the top's
 TopMetal1 supply rails and holds no cells. The table gives how close the
-block's drawn shapes come to each edge, measured on the block's DEF and
-merged GDS, and how far from the edge the chip must keep its own NWell. The
-distance follows from the kit's NW.b1 spacing of 1.8 um between wells of
-different nets, which a chip-level DRC applies when it takes the block as a
-black box, as the top's own sign-off does with its partitions (section 12).
-Every layer of the block stays inside its outline.
+block's drawn shapes come to each edge, measured on the merged GDS of
+release 1.5, which gives release 1.4's figures, and how far from the edge the
+chip must keep its own NWell. The distance follows from the kit's NW.b1
+spacing of 1.8 um between wells of different nets, which a chip-level DRC
+applies when it takes the block as a black box, as the top's own sign-off
+does with its partitions (section 12). Every layer of the block stays inside
+its outline.
 
 ===== ================================================== =====================
 Edge  Nearest shapes of the block                        Chip NWell keeps off
@@ -179,14 +193,14 @@ from one source through matched paths. How much skew between the ports the
 hops tolerate was not measured.
 
 The table gives the mean clock arrival at the port registers, from the
-sign-off command's clock check at each corner (ns). The timing model's arcs
-include it.
+sign-off command's clock check of release 1.5's top at each corner (ns). The
+timing model's arcs include it.
 
 ===== ====== ======= ======
 Clock slow   typical fast
 ===== ====== ======= ======
-clk   2.656  1.716   1.181
-hclk  1.384  0.916   0.644
+clk   2.532  1.645   1.135
+hclk  1.280  0.855   0.610
 ===== ====== ======= ======
 
 5. Resets
@@ -201,21 +215,25 @@ document, section 3). The table gives what each reset needs from the chip.
 ======= ============================ ============================ ==================
 Reset   Assertion                    Release                      Tested pulse
 ======= ============================ ============================ ==================
-rst_n   asynchronous, with or        at any time, synchronized    10 clk cycles
-        without clk. res_valid falls inside over two clk edges,
-        at once and samples are      after which each partition
-        dropped.                     leaves reset and is ready 4
-                                     cycles later
-hresetn may be asynchronous.         synchronously to hclk, in    3 hclk cycles
-        ahb_hreadyout is 1 and       the AHB input budget. A
-        ahb_hresp OKAY meanwhile.    transfer is taken in the
-                                     first cycle after release.
+rst_n   asynchronous, with or        at any time, synchronized    1 clk cycle
+        without clk, for at least 3  inside over two clk edges,
+        clk cycles (23.3 ns).        after which each partition
+        res_valid falls at once and  leaves reset and is ready 4
+        samples are dropped.         cycles later
+hresetn may be asynchronous, with    synchronously to hclk, in    1 hclk cycle
+        no least width.              the AHB input budget. A
+        ahb_hreadyout is 1 and       transfer is taken in the
+        ahb_hresp OKAY meanwhile.    first cycle after release.
 ======= ============================ ============================ ==================
 
 rst_n has a bound of one clk period (7.773 ns) from the port to the reset
 synchronizer and no hold check. test_mode bypasses the synchronizer, so in
 mode shift rst_n reaches the registers directly. The table gives the shortest
-pulses that the testbench applies, and shorter ones were not tested.
+pulses that the project's benches apply: the status crossing bench pulses
+rst_n for 1, 2 and 4 clk cycles and hresetn for 1, 2 and 3 hclk cycles, and
+the testbench holds rst_n for 10 clk cycles. An rst_n pulse shorter than 3
+clk cycles is outside the specification (section 2.3), although the bench's
+pulses of 1 and 2 cycles passed.
 
 6. Port budgets
 ===============
@@ -243,7 +261,7 @@ rst_n                    clk     7.773 ns     n/a           bound to the reset
 
 In mode shift every port is budgeted at 50% of 40 ns (20 ns) against its own
 clock. The sign-off command measured the skew of the port registers at
-0.083 ns (clk) and 0.047 ns (hclk) at the slow corner, against 0.5 ns.
+0.079 ns (clk) and 0.047 ns (hclk) at the slow corner, against 0.5 ns.
 
 7. Timing model
 ===============
@@ -284,9 +302,9 @@ every input and the clock ports, and 0.020 pF on every output. At the top the
 flat run links the four partition netlists with their parasitics in place of
 the partition's view. It compares every input's setup and hold constraint
 and every output's clock-to-output, and a difference beyond 20 ps or 3% of
-the flat figure, whichever is larger, fails. On the release 1.3 layouts all
-6,843 arcs of the six views lie within it. The table gives the largest
-difference of each view.
+the flat figure, whichever is larger, fails. On the release 1.5 layouts, whose
+partition is release 1.3's, all 6,843 arcs of the six views lie within it.
+The table gives the largest difference of each view.
 
 ============== ====== ============ ============================== ===========
 Level          Corner Arcs         Largest difference (view less  Tolerance
@@ -295,25 +313,28 @@ Level          Corner Arcs         Largest difference (view less  Tolerance
 acq_partition  slow   1,030        +3.1 ps, ctx_rsp_valid setup   20 ps
 acq_partition  typ    1,030        +2.3 ps, ctx_rsp_valid setup   20 ps
 acq_partition  fast   1,030        +1.4 ps, ctx_rsp_valid setup   20 ps
-hydrangea_acq  slow   1,251        +11.0 ps, ahb_hrdata[19]       149 ps
+hydrangea_acq  slow   1,251        +13.2 ps, scan_out[1]          113 ps
                                    clock-to-output
-hydrangea_acq  typ    1,251        +7.6 ps, smp_chan[3] setup     20 ps
-hydrangea_acq  fast   1,251        +7.2 ps, smp_chan[3] setup     20 ps
+hydrangea_acq  typ    1,251        +7.0 ps, smp_chan[2] setup     20 ps
+hydrangea_acq  fast   1,251        +6.5 ps, smp_chan[2] setup     20 ps
 ============== ====== ============ ============================== ===========
 
 The check compares one point of each table and leaves out output
 transitions, pin capacitances, design-rule limits and the clock pins' own
 arcs. A view written from the constraints with their driving cells came out
 byte for byte equal to the released one, since the layout tool leaves the
-clock port's driving cell out of the arcs, so the check was seen failing on a
-view written without the derates (678 arcs beyond the tolerance) and on the
-slow view read as the typical one (1,026 arcs).
+clock port's driving cell out of the arcs, so on release 1.3's views the
+check was seen failing on a view written without the derates (678 arcs
+beyond the tolerance) and on the slow view read as the typical one (1,026
+arcs).
 
-Against release 1.2's views, the arcs at zero slew and load moved by at most
-14.4 ps, on the setup constraint of smp_chan[0] and [1] at the slow corner.
-One net on that path, driven by u_capture._3918_, was routed again around a
-spare group and is 1 fF longer; the path keeps 3.43 ns of slack in the
-views' constraints.
+Release 1.5's arcs are not release 1.4's, since the top is a new layout. At
+zero slew and a 0.02 pF load, 1,212 of the 1,251 arcs of the slow view moved
+by more than 20 ps. The largest change is the setup constraint of
+ahb_hwdata[24], which grew by 1.553 ns to 1.994 ns at the slow corner. The chip must time
+the block again with release 1.5's views. Every port still meets its budget
+of section 6 in the sign-off runs. The two releases' views were compared
+once, by a script outside the repository.
 
 8. Supply
 =========
@@ -334,17 +355,18 @@ VDD  south 897.2-917.2, 2711.6-2731.6, 4526-4546  14.0 to 24.5
 ==== ===== ====================================== ==================
 
 The current of a rail is the block's power over 1.20 V, and both rails carry
-it. The power report (sections 2 to 4) gives the power of each reading,
-which the table turns into current. The largest reading should size the
-chip's supply to the taps.
+it. The power report (sections 2 to 4) describes each reading, and the table
+turns release 1.5's readings into current, from the own checks
+``power-ratios`` and ``ir-drop`` and the sign-off command's whole run of the
+top. The largest reading should size the chip's supply to the taps.
 
 =========================================== ========= =========== ===========
 Full-load power                             mW        mA per rail mA at 1.25x
 =========================================== ========= =========== ===========
-power check, cells and SRAMs as reported    135.780   113.2       141.4
-power check, with the SRAM access count     138.922   115.8       144.7
+power check, cells and SRAMs as reported    136.202   113.5       141.9
+power check, with the SRAM access count     139.344   116.1       145.2
 (estimate)
-sign-off command, top                       172.405   143.7       179.6
+sign-off command, top                       172.852   144.0       180.1
 sign-off command, with the SRAM access      175.440   146.2       182.8
 count in place of its SRAM figure
 (estimate, release 1.1's layout)
@@ -353,17 +375,19 @@ count in place of its SRAM figure
 The sign-off command's reading counts each flop's clock-pin energy about
 twice (the power report, section 4), so the power check's reading is the
 nearer one and the sign-off command's a margin above it. At idle the block
-draws 9.119 mW and at partial load 41.742 mW by the power check.
+draws 8.892 mW and at partial load 41.982 mW by the power check.
 
 The block takes up to 1.25% of the supply at the top, from the taps to the
 partition pins, and 0.35% in a partition, 1.6% at full load or 2% at 1.25
-times full load. The measured use on the worst rail is 1.335% at full load
-and 1.668% at 1.25 times by the project's IR check (VSS, with the SRAMs'
-counted access power), and 1.171% and 1.464% by the sign-off command (VDD,
-on its own reading), as the power report, section 5, gives. These figures
-take all six taps of a rail as one ideal source. The chip's drop from its
-supply to the taps adds to them, and the taps of one rail must be held at
-the same voltage, since unequal taps were not analysed.
+times full load. On release 1.5 the measured use on the worst rail is 1.335%
+at full load and 1.668% at 1.25 times by the project's IR check (VSS, with
+the SRAMs' counted access power), and 1.172% and 1.465% by the sign-off
+command (VDD, on its own reading, the second figure scaled), as the power
+report, section 5, describes. The top's own part is 1.116% by the IR check
+and 1.129% by the sign-off command. These figures take all six taps of a
+rail as one ideal source. The chip's drop from its supply to the taps adds
+to them, and the taps of one rail must be held at the same voltage, since
+unequal taps were not analysed.
 
 The grids' current density was checked at 1.25 times full load, with the IR
 check's workload and the SRAMs' counted access power, by the own check
@@ -378,8 +402,8 @@ Level          Net   Layer     Ratio   Place (x, y in um)    Next layer
 ============== ===== ========= ======= ===================== ================
 acq_partition  VDD   Metal1    0.182   323.36, 464.94        Metal5, 0.031
 acq_partition  VSS   Metal1    0.196   293.56, 461.16        Metal5, 0.028
-hydrangea_acq  VDD   Metal1    0.295   2439.68, 548.10       Metal5, 0.203
-hydrangea_acq  VSS   Metal1    0.259   2523.28, 332.64       TopVia1, 0.211
+hydrangea_acq  VDD   Metal1    0.285   2704.28, 1016.82      Metal5, 0.208
+hydrangea_acq  VSS   Metal1    0.216   2636.68, 1020.60      TopVia1, 0.214
 ============== ===== ========= ======= ===================== ================
 
 The limits are the LEF's average DC figures, without a temperature derating
@@ -393,22 +417,22 @@ The block has full scan with eight chains between scan_in[k] and
 scan_out[k]. Chain k runs through the top's segment k and then segment
 k mod 2 of partition k div 2. A lockup latch stands in front of each
 partition's scan input, and in chains 0 and 1 a second one where the chain
-passes from the clk flops to the hclk flops. The table gives the chains,
-from the chain lists of the routed layouts and the project's scan flush of
-the routed netlists, which shifts a pattern through every chain in exactly
-its length.
+passes from the clk flops to the hclk flops. The table gives the chains of
+release 1.5, from the chain lists of the routed layouts and the project's
+scan flush of the routed netlists, which shifts a pattern through every
+chain in exactly its length.
 
 ===== ================= ========== ====================== ==============
 Chain Top flops         Partition  Partition flops        Shift length
 ===== ================= ========== ====================== ==============
-0     197 clk, 450 hclk u_part0    2,398 (segment 0)      3,045
-1     197 clk, 450 hclk u_part0    2,397 (segment 1)      3,044
-2     651 clk           u_part1    2,398                  3,049
-3     647 clk           u_part1    2,397                  3,044
-4     647 clk           u_part2    2,398                  3,045
-5     647 clk           u_part2    2,397                  3,044
-6     651 clk           u_part3    2,398                  3,049
-7     646 clk           u_part3    2,397                  3,043
+0     245 clk, 450 hclk u_part0    2,398 (segment 0)      3,093
+1     245 clk, 450 hclk u_part0    2,397 (segment 1)      3,092
+2     695 clk           u_part1    2,398                  3,093
+3     694 clk           u_part1    2,397                  3,091
+4     694 clk           u_part2    2,398                  3,092
+5     694 clk           u_part2    2,397                  3,091
+6     694 clk           u_part3    2,398                  3,092
+7     694 clk           u_part3    2,397                  3,091
 ===== ================= ========== ====================== ==============
 
 The test pins are scan_en (shift enable of every scan flop and test enable
@@ -419,15 +443,15 @@ every chain's elements in shift order in ``scan_chains.txt``.
 
 In mode shift the chains cross between the clk and hclk trees only through
 lockup latches, which launch half a shift period before the capturing edge.
-The block therefore tolerates skew between its clk and hclk ports of up to
-16.6 ns with clk later and 16.9 ns with hclk later at the slow corner, and
-17.9 ns and 18.2 ns at the fast corner, on top of the shift constraints' own
-1.2 ns setup and 0.05 ns hold uncertainty at the 40 ns shift period. The own
+Release 1.5's top therefore tolerates skew between its clk and hclk ports of
+up to 16.5 ns with clk later and 16.9 ns with hclk later at the slow corner,
+and 17.9 ns and 18.2 ns at the fast corner, on top of the shift constraints'
+own 1.2 ns setup and 0.05 ns hold uncertainty at the 40 ns shift period. The own
 check ``shift-skew`` takes these figures from the shift mode's paths between
 the two clocks on the routed layouts, and confirms each by timing again with
 the later clock delayed by the figure and by 1 ps more. The binding paths are
-setup checks of lockup hops: scan_lockup_1_clk to u_ahb_regs.settle_q[2]
-with clk later, and scan_lockup_0 to u_part0's cap_data_q[27] with hclk
+setup checks of lockup hops: scan_lockup_1_clk to u_ahb_regs.symcount_q[25]
+with clk later, and scan_lockup_1 to u_part0's out_wdata_q[46] with hclk
 later. The partition has one clock in mode shift. The spare flops are in no
 chain.
 
@@ -460,12 +484,14 @@ not kept for the chip's wires.
 The block carries no metal or active fill of its own, and leaves the kit's
 density rules to the chip's fill. The kit's full DRC deck with its extra and
 density rules, run on the partition's release 1.3 GDS and the top's release
-1.4 GDS (section 12), finds no marker but those of the minimum-density rules. The table gives each, from the
-deck's markers: the block's density, the rule's limit and the share that the
-chip's fill must add. The global rules (.j, .c, AFil.g) are over the level's
-whole outline, and the window rules (Fil.h) give the emptiest 800 x 800 um
-window of the level. The top's figures count the partitions' shapes, which
-its deck reads as black boxes for every other rule.
+1.5 GDS (section 12), finds no marker but those of the minimum-density
+rules. The table gives each, from the deck's markers by
+``spare/density_table.py``: the block's density, the rule's limit and the
+share that the chip's fill must add. The partition's rows come from its
+release 1.3 run, on the same GDS. The global rules (.j, .c, AFil.g) are over
+the level's whole outline, and the window rules (Fil.h) give the emptiest
+800 x 800 um window of the level. The top's figures count the partitions'
+shapes, which its deck reads as black boxes for every other rule.
 
 ============== ========= ========= ========= ========== ========
 Level          Rule      Measured  Limit     Fill adds  Markers
@@ -482,30 +508,32 @@ acq_partition  M2Fil.h   10.44%    25% min   14.56      6
 acq_partition  M3Fil.h   13.82%    25% min   11.18      6
 acq_partition  M4Fil.h   8.96%     25% min   16.04      6
 acq_partition  M5Fil.h   7.81%     25% min   17.19      6
-hydrangea_acq  AFil.g    32.12%    35% min   2.88       1
-hydrangea_acq  M1.j      27.87%    35% min   7.13       1
-hydrangea_acq  M2.j      14.66%    35% min   20.34      1
-hydrangea_acq  M3.j      17.99%    35% min   17.01      1
-hydrangea_acq  M4.j      17.44%    35% min   17.56      1
-hydrangea_acq  M5.j      12.94%    35% min   22.06      1
-hydrangea_acq  TM1.c     16.08%    25% min   8.92       1
+hydrangea_acq  AFil.g    32.27%    35% min   2.73       1
+hydrangea_acq  M1.j      28.14%    35% min   6.86       1
+hydrangea_acq  M2.j      14.70%    35% min   20.30      1
+hydrangea_acq  M3.j      18.03%    35% min   16.97      1
+hydrangea_acq  M4.j      17.52%    35% min   17.48      1
+hydrangea_acq  M5.j      12.82%    35% min   22.18      1
+hydrangea_acq  TM1.c     16.12%    25% min   8.88       1
 hydrangea_acq  TM2.c     0.03%     25% min   24.97      1
-hydrangea_acq  M2Fil.h   10.02%    25% min   14.98      39
+hydrangea_acq  M2Fil.h   10.04%    25% min   14.96      39
 hydrangea_acq  M3Fil.h   12.84%    25% min   12.16      37
-hydrangea_acq  M4Fil.h   8.83%     25% min   16.17      34
-hydrangea_acq  M5Fil.h   8.01%     25% min   16.99      38
+hydrangea_acq  M4Fil.h   8.96%     25% min   16.04      34
+hydrangea_acq  M5Fil.h   8.01%     25% min   16.99      39
 ============== ========= ========= ========= ========== ========
 
-Every maximum-density rule passes: Activ 32.1% against 55%, Metal1 to Metal5
-at most 27.9% against 60%, and TopMetal1 16.1% against 70%, as the top's
-deck gives them. Of the top's figures, release 1.4's metal-only ECO moved
-only M3.j, from release 1.3's 17.98% to 17.99%. GatPoly is 20.0% against its minimum of 15%.
+Every maximum-density rule passes: Activ 32.3% against 55%, Metal1 to Metal5
+at most 28.1% against 60%, and TopMetal1 16.1% against 70%, as the top's
+deck gives them. GatPoly is 19.8% against its minimum of 15%. Against
+release 1.4's top, the new layout moved no global density by more than 0.27
+of a percentage point, and M5Fil.h has 39 windows below its minimum against
+38.
 
 11. Views
 =========
 
-``make metal-handoff``, which the default target runs, gathers release
-1.4's hand-off, one folder a level under ``build/flow/handoff_1_4``, after
+``make relayout-handoff``, which ``make`` runs, gathers release 1.5's
+hand-off, one folder a level under ``build/flow/handoff_1_5``, after
 building the views, the chain lists and the GDS and view checks if they are
 out of date. This is the list that chip integration receives. The partition's
 folder is release 1.3's, byte for byte. Both folders hold the same files, and
@@ -524,77 +552,74 @@ hydrangea_acq.func.sdc,         constraints by mode
 hydrangea_acq.shift.sdc
 scan_chains.txt                 chain elements in shift order
 groups.tsv                      spare groups: centre, spare and tie cells
-plan.tsv                        the metal-only ECO's plan: spare cells used,
-                                pins cut and joined, nets changed and freed
 =============================== ==============================================
-
-Release 1.4 changes these masks of the top against release 1.3's, by a
-layer-by-layer comparison of the two merged GDS files (``make
-metal-masks``); the count is of differing shapes. Every other layer of the
-kit's table that either file draws is equal, among them every front-end
-layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The
-partition's GDS is release 1.3's.
-
-========== ===== ====================
-Mask       GDS   Differing shapes
-========== ===== ====================
-Metal1     8/0   9
-Via1       19/0  9
-Metal2     10/0  62
-Via2       29/0  28
-Metal3     30/0  53
-Via3       49/0  9
-Metal4     50/0  15
-========== ===== ====================
 
 The constraints of each mode are written by the timer from the routed
 block, with every budget's reference spelled out as the clock pin of the
 port register that the sign-off command's helper ``at_mean_arrival`` picks
 for the mean arrival at the port registers. They source nothing, so a chip
-flow reads them as they are. ``make spare-handoff``, ``make eco-handoff``
-and ``make handoff`` still gather releases 1.3, 1.2 and 1.1 under
-``build/flow/handoff_1_3``, ``build/flow/handoff_1_2`` and
-``build/flow/handoff``.
+flow reads them as they are. Release 1.5's constraints hold release 1.4's
+budgets and exceptions. Only the reference pins differ, and in mode shift
+also the register pins that one hold exception lists by name. The hand-off
+folders of earlier releases are built at their own commits, as the README
+gives.
 
 The checks below read these GDS files, whose checksums ``make
-metal-handoff`` writes to ``gds.sha256`` in the hand-off folder. Release
-1.3's top GDS had the checksum
-57a1e0475a9caebb1bd3a59aa892d53e2044cc31a5b7332a11e5bcf291f9594e.
+relayout-handoff`` writes to ``gds.sha256`` in the hand-off folder. Release
+1.4's top GDS had the checksum
+8c6f6deab8d36c3c2278437bc8596aed1b8310f0a8366916c20782369f223a2e.
 
 ============== ================================================================
 GDS            SHA-256
 ============== ================================================================
 acq_partition  50dd10d62b6abcd7b0fe9aba6fc267bec637da5b4213b6510d020353a99e51d6
-hydrangea_acq  8c6f6deab8d36c3c2278437bc8596aed1b8310f0a8366916c20782369f223a2e
+hydrangea_acq  4be38bac19f61d6c83d8bab58b192135c15902e35bc7c9e5997e02a2698f7ba8
 ============== ================================================================
 
-The table gives what was run on the release 1.4 views and what was not.
+The partition's GDS is release 1.3's, and so are the SRAM layouts inside
+both levels. A layer-by-layer comparison of the two releases' merged GDS
+files, made once with release 1.4's comparison script
+(``metal/compare_masks.py``), finds every layer of the top from Activ to
+TopMetal1 changed, since the top is a new layout. TopVia2 and TopMetal2,
+which hold only the supply taps, are equal. The outline and the pins do not
+change. Every one of the 323 pins of the abstract has release 1.4's layer,
+shape and direction, and only the pins' antenna figures differ, by one
+comparison of the two abstracts (the release 1.5 run record, section 4).
+
+The table gives what was run on the release 1.5 views and what was not.
 
 ============================== ================================================
 Run                            On
 ============================== ================================================
 sign-off command, whole        the partition under release 1.3's
-                               configuration and the top under release 1.4's
+                               configuration and the top under release 1.5's
                                (section 12): equivalence with the synthesized
-                               netlists and the RTL, frozen layout, placement,
-                               routing, antennas, DRC with the kit's main
-                               rules, LVS, timing in both modes at three
-                               corners, power, IR drop, the bench on the RTL
-                               and on the netlists, the window run and the
-                               transfer_rule run
-full DRC deck                  the top's release 1.4 GDS, and the partition's
+                               netlists and the RTL, placement, routing,
+                               antennas, DRC with the kit's main rules, LVS,
+                               timing in both modes at three corners, power,
+                               IR drop, the bench on the RTL and on the
+                               netlists, coverage and mutants, with the runs
+                               commit_window, transfer_rule and
+                               handoff_timeout on the RTL among the top's
+                               coverage and mutant runs
+handoff_timeout configuration  the bench run handoff_timeout on release 1.5's
+                               RTL and on its synthesized and routed
+                               netlists, and with release 1.4's time-out
+                               planted back, which fails it
+full DRC deck                  the top's release 1.5 GDS, and the partition's
                                GDS in release 1.3, with the kit's extra and
                                density rules (section 10)
 equivalence                    both routed netlists against their RTL, the
-                               top's ECO'd netlist against release 1.4's
-                               patched RTL
+                               top's against release 1.5's patched RTL
 own checks                     power ratios, gating share, IR drop, flat
-                               timing, reset, scan flush, floorplan figures,
-                               drawing grid, NWell rules on the merged GDS,
-                               trace comparison (on release 1.2's RTL),
-                               spare groups, current density, timing model,
-                               shift skew, STATUS after COMMIT on both
-                               releases' rules, changed masks
+                               timing, four-state reset through result
+                               frames, scan flush, floorplan figures, drawing
+                               grid, NWell rules on the merged GDS, trace
+                               comparison (on release 1.2's RTL), spare
+                               groups, current density, timing model, shift
+                               skew, STATUS after COMMIT (release 1.2's RTL,
+                               and release 1.4's rule on release 1.5's RTL),
+                               status crossing across short resets
 not run                        a chip-level timing or DRC run with the block
                                placed; the kit's run_lvs.py on the merged
                                GDS (the sign-off command's LVS reads it); AC
@@ -604,23 +629,28 @@ not run                        a chip-level timing or DRC run with the block
 12. Sign-off state
 ==================
 
-Both levels are signed off in release 1.4: the partition under release
-1.3's configuration and the top under release 1.4's. The table gives the
-whole runs on the release 1.4 layouts, each with ``--record``, the top's
-full-deck DRC run, and each release's release run, whose run records give
-their verdict lines and times.
+Both levels are signed off in release 1.5: the partition under release
+1.3's configuration and the top under release 1.5's. The table gives the
+whole runs on the release 1.5 layouts of section 11, each with
+``--record``, the handoff_timeout configuration's run, the top's full-deck
+DRC run, and each release's release run, whose run records give their
+verdict lines and times.
 
 ============== ==================================== ============= ============
 Level          Run                                  Verdict       Open
 ============== ==================================== ============= ============
-acq_partition  release 1.3 configuration on the     SIGNOFF PASS  none
-               layout that commit aebd459
-               built, ``--record``
-hydrangea_acq  release 1.4 configuration on the     SIGNOFF PASS  none
-               layout that commit aebd459
-               built, ``--record``
-hydrangea_acq  release 1.4 full deck, ``--only      drc open      minimum
+acq_partition  release 1.3 configuration on the     SIGNOFF PASS, none
+               partition rebuilt for release 1.5,   30 passed
+               ``--record``
+hydrangea_acq  release 1.5 configuration,           SIGNOFF PASS, none
+               ``--record``                         30 passed
+hydrangea_acq  handoff_timeout configuration,       5 of 5 passed the other
+               lock, design, bench, gatesim and                   checks, not
+               faults (``--only``)                                asked for
+hydrangea_acq  release 1.5 full deck, ``--only      drc open      minimum
                drc``                                              density
+both           release 1.5, ``make signoff`` with   see the       see the
+               ``--release``                        README        README
 both           release 1.4, commit c410860          SIGNOFF PASS  minimum
                (``make signoff`` with ``--release``               density,
                from a clean clone)                                full deck
@@ -632,24 +662,29 @@ both           release 1.1, commit a7bcdf5          SIGNOFF PASS  none
 both           release 1.0, commit f95d722          SIGNOFF PASS  none
 ============== ==================================== ============= ============
 
-The partition's own full-deck run is release 1.3's, on the same GDS; the
-top's release 1.4 run ends with drc open and the minimum-density rules
-alone, as section 10 gives. The frozen table of the top's release 1.4
-configuration held ports, pins, pin order, outline, placement, base layers,
-clock tree and every layer from Via4 up against release 1.3's top, and its
-goals were met: no cell added, removed, resized or moved, and 8 nets routed
-again (at most 8).
+The whole runs ended ``SIGNOFF PASS acq_partition_1_3: 30 passed; not
+applicable: rebuilt, levels, faults, record`` and ``SIGNOFF PASS
+hydrangea_acq_1_5: 30 passed; not applicable: frozen, rebuilt, faults,
+record``. No figure of this datasheet comes from release 1.5's release run,
+whose commit, verdict and time the README and the release 1.5 run record
+give. The partition's own full-deck run is release 1.3's, on the same GDS.
+The top's release 1.5 full-deck run ends with drc open on the twelve
+minimum-density rules alone, as section 10 gives. The top's release 1.5 configuration freezes nothing, since the top is
+laid out anew, and its goals were met: 48.41 cycles a lane symbol (at most
+50), and the die area and aspect ratio of the outline. The handoff_timeout
+configuration passed the bench run on release 1.5's RTL and on its
+synthesized and routed netlists from four start states each, and the
+planted release 1.4 time-out failed it, as it must.
 
-Setup is +0.284 ns and hold +0.083 ns at the top, +0.382 ns and +0.046 ns
+Setup is +0.252 ns and hold +0.083 ns at the top, +0.382 ns and +0.046 ns
 in the partition, and the project's flat timing across the hierarchy gives
-+0.256 ns (setup, slow corner) and +0.068 ns (hold, fast corner), all as in
-release 1.3. The changed output ahb_hrdata[1] keeps +0.839 ns of setup slack
-in its port budget at the slow corner and +0.678 ns of hold at the fast
-corner. The top's DRC takes each partition as a black box; the partition's
-own runs check it, and the project's run of the kit's NWell rules on the
-whole merged GDS finds no marker either. A release run leaves the kit's
-extra DRC rules out above 10,000 cells; the full-deck runs above ran them on
-the same GDS files.
++0.284 ns (setup, slow corner) and +0.068 ns (hold, fast corner). The
+tightest port budgets keep +0.508 ns of setup slack at ahb_hrdata[1] (slow
+corner) and +0.158 ns of hold at res_data[60] (fast corner). The top's DRC
+takes each partition as a black box. The partition's own runs check it, and
+the project's run of the kit's NWell rules on the whole merged GDS finds no
+marker either. The whole runs leave the kit's extra DRC rules out above
+10,000 cells, and the full-deck run ran them on the same top GDS.
 
 The following were not checked:
 
@@ -657,6 +692,8 @@ The following were not checked:
 * the chip-level keep-out of section 2, which no chip layout has tried
 * AC and peak current limits of the grids, and current density on signal
   nets
+* the runs commit_window and transfer_rule on release 1.5's netlists, which
+  run on its RTL alone
 
 13. Spare cells
 ===============
@@ -674,8 +711,14 @@ spare_NN_KIND_K and their tie cells spare_NN_tie_K, and each level's hand-off
 folder lists the groups in ``groups.tsv``.
 
 Every register of a level has a group centre within 200 um, and every cell of
-a group lies within 60 um of its centre. The picture shows the partition in
-its own frame, with its groups marked.
+a group lies within 60 um of its centre. Release 1.5's top has 44 groups,
+38 among its registers and 6 in the channels of rows, with 480 spare cells
+(1.40% of its 34,241 logic cells) and 172 tie cells. Its worst register lies
+191.6 um from a group centre and its largest spread is 50.8 um, by the own
+check ``spare-groups``. The partition's 29 groups, with 319 spare cells
+(1.01% of 31,734) and 116 tie cells, are release 1.3's, with 194.6 um and
+32.8 um. The picture shows the partition in its own frame, with its groups
+marked.
 
 .. image:: images/acq_partition_spares.png
    :width: 60%
@@ -683,7 +726,8 @@ its own frame, with its groups marked.
          the lane-buffer SRAMs along the north and south edges
 
 The table gives the groups by level and region, with each centre in the
-level's own frame, from the release 1.3 layouts.
+level's own frame, from the release 1.5 layouts by ``spare/group_table.py``
+on each level's ``groups.tsv``.
 
 ============== ==================== ====== ====== ==================================================
 Level          Region               Groups Cells  Groups and centres (x y in um)
@@ -698,24 +742,24 @@ acq_partition  lane 1 (south half)  15     165    00 (280 613), 02 (439 397), 04
                                                   15 (187 265), 16 (747 576), 19 (1008 675),
                                                   20 (81 491), 22 (474 407), 23 (847 243),
                                                   26 (89 242), 27 (374 390), 28 (446 597)
-hydrangea_acq  u_ahb_regs           5      55     03 (2307 497), 13 (2491 391), 25 (2220 347),
-                                                  26 (2242 64), 33 (2594 275)
-hydrangea_acq  u_capture            9      99     02 (3172 1233), 05 (2310 1210), 09 (2613 1288),
-                                                  14 (2906 1227), 20 (2175 1198), 27 (3166 1300),
-                                                  31 (2261 1288), 35 (2855 1204), 36 (3039 1203)
-hydrangea_acq  u_config_cdc         2      22     01 (2637 368), 18 (2581 545)
-hydrangea_acq  u_context            11     121    11 (3249 802), 12 (2213 932), 15 (2213 694),
-                                                  16 (3218 1042), 19 (3196 586), 22 (2859 1045),
-                                                  24 (2496 1046), 29 (2250 876), 30 (2610 724),
-                                                  32 (3306 1012), 34 (2984 725)
-hydrangea_acq  u_converge           4      44     04 (3202 430), 06 (2895 490), 23 (3023 388),
-                                                  37 (3260 53)
-hydrangea_acq  u_reset_sync         1      11     38 (2170 51)
-hydrangea_acq  u_scheduler          6      66     07 (2527 129), 08 (3206 138), 10 (2804 154),
-                                                  17 (3010 191), 21 (3212 303), 28 (2759 58)
-hydrangea_acq  u_status_cdc         1      11     00 (2297 199)
-hydrangea_acq  channels of rows     6      62     39 (20 357), 40 (20 1007), 41 (1085 357),
-                                                  42 (1085 1007), 43 (4398 357), 44 (4398 1007)
+hydrangea_acq  u_ahb_regs           5      55     00 (2527 394), 12 (2228 362), 21 (2249 84),
+                                                  24 (2445 382), 35 (2598 370)
+hydrangea_acq  u_capture            5      55     07 (2567 1264), 09 (2927 1299), 23 (3205 1313),
+                                                  26 (2714 1280), 29 (2352 1298)
+hydrangea_acq  u_config_cdc         1      11     36 (2544 516)
+hydrangea_acq  u_context            12     132    03 (3195 1189), 08 (2233 862), 11 (3222 755),
+                                                  16 (3233 1012), 18 (2254 693), 19 (2777 1049),
+                                                  22 (2165 1164), 25 (2404 1024), 27 (3273 759),
+                                                  28 (2575 727), 30 (3127 1021), 33 (2833 708)
+hydrangea_acq  u_converge           5      55     04 (2818 465), 14 (2650 395), 15 (3297 431),
+                                                  17 (3096 540), 20 (3173 73)
+hydrangea_acq  u_reset_sync         1      11     37 (2175 45)
+hydrangea_acq  u_scheduler          8      88     01 (2279 173), 05 (2529 116), 06 (3178 162),
+                                                  10 (2967 224), 13 (2858 74), 31 (3010 372),
+                                                  32 (2640 136), 34 (3318 360)
+hydrangea_acq  u_status_cdc         1      11     02 (2262 509)
+hydrangea_acq  channels of rows     6      62     38 (18 355), 39 (19 1007), 40 (1085 357),
+                                                  41 (1085 1007), 42 (4398 357), 43 (4398 1007)
 ============== ==================== ====== ====== ==================================================
 
 The partition's groups appear in each of its four copies, 116 groups in all,
@@ -731,10 +775,10 @@ spare cells add no clock load and draw only leakage.
 Releases 1.0 to 1.3. Fixed in release 1.4, in which TRANSFER reads 1 from
 the data phase after a COMMIT's until the engine has loaded that commit's
 set (the interface document, section 4), so a driver that polls TRANSFER
-after COMMIT until it reads 0 ends only after the load. The bench run
-transfer_rule checks that rule on release 1.4's RTL, its synthesized netlist
-and the ECO'd netlist, and fails on release 1.3's RTL. What follows describes
-releases 1.0 to 1.3.
+after COMMIT until it reads 0 ends only after the load. Release 1.5 keeps
+the rule. The bench run transfer_rule checks it on release 1.4's RTL, its
+synthesized netlist and the ECO'd netlist, and on release 1.5's RTL, and
+fails on release 1.3's RTL. What follows describes releases 1.0 to 1.3.
 
 A COMMIT copies the working registers into the committed set, and a transfer
 then loads that set into the engine (the specification, section 6.4).
@@ -784,8 +828,8 @@ TRANSFER shows until the engine has loaded the set and acknowledged it. The
 wait is counted in hclk cycles alone and rests on no clk cycle count, and a
 load that a lane's read window holds only keeps TRANSFER at 1 for longer.
 The rule assumes that hresetn stays high from the COMMIT to the last read.
-It stays correct on release 1.4, where the first read of 0 already comes
-after the load, and the bench run transfer_rule runs it there.
+It stays correct on releases 1.4 and 1.5, where the first read of 0 already
+comes after the load, and the bench run transfer_rule runs it there.
 
 The bench ran the rule with STATUS read every 1, 3 and 12 hclk cycles after a
 COMMIT with no transfer in flight, with one in flight, with one whose load a
@@ -793,3 +837,134 @@ read window held, and in the first cycle after hresetn. It ended after the
 engine's load every time, and the engine ran the committed set. With a wait
 of 7 cycles it ended in data phase 8 after a COMMIT in the first cycle after
 hresetn, before the request was raised.
+
+14.3 Hand-off time-out ends early
+---------------------------------
+
+Releases 1.0 to 1.4. Fixed in release 1.5, in which each channel has its
+own prescaler and leaves HANDED exactly TIMEOUT x 4096 cycles after its
+entry (the specification, section 4.1).
+
+In releases 1.0 to 1.4 every channel counts its time-out in ticks of one
+12-bit prescaler, which runs while any channel is HANDED and restarts from 0
+when none is. A channel that enters HANDED alone leaves it TIMEOUT x 4096 + 1
+cycles after its entry. A channel that enters while another is HANDED takes
+its first tick when the running prescaler next wraps, and leaves between
+(TIMEOUT - 1) x 4096 + 2 and TIMEOUT x 4096 + 1 cycles after its entry, up
+to 4,095 cycles before a channel handed off alone. TIMEOUT 0 ends HANDED
+after one cycle in every release. A channel that leaves early goes back to
+FRESH and is acquired again while the demodulator may still be locking on
+the taps handed to it.
+On release 1.4's RTL the bench run handoff_timeout saw a channel leave
+HANDED 5,003 cycles after its entry with TIMEOUT 2, and another 2,115 cycles
+after with TIMEOUT 1.
+
+Software cannot stretch a time-out beyond its count, but a driver that needs
+a hold-off of N x 4096 cycles can set TIMEOUT to N + 1, for N up to 254.
+Every channel then stays in HANDED for at least N x 4096 + 2 cycles and at
+most (N + 1) x 4096 + 1, which is up to 4,097 cycles (31.8 us) longer than
+it asked for. The bounds follow from the scheduler's RTL, which counts the
+time-out this way in every release from 1.0 to 1.4. They were also run once
+on release 1.4's RTL, outside the project's checks. The run handoff_timeout,
+with TIMEOUT set to 3 and then 2, held to hold-offs of 8,192 and 4,096
+cycles and with its upper bound raised by 4,097 cycles, ended with 0 errors.
+The channel handed off second read FRESH first 9,102 and 6,209 cycles after
+its entry, and the one handed off first 12,296 and 8,199 cycles after.
+
+14.4 Status registers after a short hresetn pulse
+-------------------------------------------------
+
+Releases 1.0 to 1.4. Fixed in release 1.5, in which the AHB slave raises no
+status request after hresetn until its 8 settle cycles have passed and the
+synchronized acknowledge reads 0 (the specification, section 6.4).
+
+In releases 1.0 to 1.4 hresetn clears the slave's status request and its
+synchronizer of the acknowledge, and the slave raises a new request in the
+first cycle after the release. The clk side drops the acknowledge of the cut
+request only at its third clk edge after the request falls. After a pulse
+too short for that, the slave takes the old acknowledge and copies the
+snapshot while the clk side loads it again, so SYMCOUNT, CHSTATE, FRAMES and
+STATUS.ENGINE_CONFIGURED can read a snapshot copied during its load. The
+handshake can then stay out of step, with every later copy taking the
+acknowledge of the request before it (the release 1.5 run record, section
+2). On release 1.4's RTL the status crossing bench of the own check
+status-reset found 7,829 copies that took an old acknowledge, after 2,607 of
+its 8,000 one-cycle hresetn pulses. Of those copies, 2,793 came less than a
+clk period after a load, the closest 0.641 ns after it. The bench found no
+failure after its 8,000 pulses each of 2 and 3 hclk cycles.
+
+Software has no workaround. A read cannot tell a copy taken during a load,
+and no wait after the pulse helps, since the handshake can stay out of step.
+
+Chip integration avoids the fault by holding hresetn asserted for at least 3
+hclk cycles (30 ns) while clk runs at its rated period. The clk side drops
+the acknowledge at its third clk edge after the assertion, or its fourth if
+the synchronizer takes a cycle more to resolve, so within 31.1 ns. The slave
+first samples the acknowledge one hclk cycle after the release, at least
+40 ns after the assertion, so its new request meets an idle clk side and
+each copy takes the acknowledge of its own request. This follows from
+release 1.4's RTL, whose status crossing is release 1.0's. The bench
+resolves every synchronizer in two cycles, so its passing 2-cycle pulses do
+not show the margin that the third cycle gives.
+
+14.5 Unknown res_valid and res_last in four-state simulation
+------------------------------------------------------------
+
+Releases 1.1 to 1.4. Fixed in release 1.5, in which rst_n resets the capture
+shift copy and the engine's shift field (the specification, section 9.2).
+Release 1.0 loads the copy from the engine's shift at every clk edge outside
+a block, and the project's four-state reset check, run once on its RTL
+outside the project's checks, takes 5 known frames there. Release 1.0's
+netlists were not run.
+
+The capture shift copy (u_capture.shift_q, 4 bits for each of the 32
+channels) has no reset and loads only a value that differs from its own. In
+a four-state simulation it starts unknown and is never loaded. The RTL then
+sends no result frame with known data, and the project's four-state reset
+check takes none in 32,255 cycles on release 1.4's RTL. In the netlists the
+capture gate's first edges after reset also compare the copy with the
+engine's shift field (u_config_cdc.cfg_shift), which no transfer has loaded
+yet, and res_valid and res_last turn unknown with the first frame, at
+142.72 us in the same check on release 1.4's routed netlists. Silicon is not
+affected, since a register there always holds 0 or 1. The copy then either
+equals the engine's shift or loads it at the first edge that the capture gate
+passes, before a block can start (the specification, section 9.2).
+
+A chip simulation of these releases must start the copy at a known value.
+In the RTL it is enough to force u_capture.shift_q to 0 at time 0 and
+release it before rst_n is released. In a netlist the engine's shift field
+must start known as well (the registers u_capture.shift_q[0] to [127] and
+u_config_cdc.cfg_shift[0] to [127]). Both can be started by holding their
+cells in reset for the first nanosecond, or by the simulator's register
+initialization. These were run once on release 1.4, outside the project's
+checks, with the project's four-state reset check:
+
+============================================ =================================
+Start of the simulation                      Result
+============================================ =================================
+RTL, the copy forced to 0 for the first ns   5 known frames, 20,111 checks,
+                                             as on release 1.5
+routed netlists, the copy's 128 registers    res_valid and res_last unknown at
+held in reset for the first ns               142.72 us, no known frame
+routed netlists, the copy and the engine's   5 known frames, 20,111 checks
+shift field held in reset for the first ns
+routed netlists, every register at 0, and    5 known frames, 20,111 checks,
+every register at random values              in each run
+============================================ =================================
+
+14.6 Least width of rst_n
+-------------------------
+
+All releases. rst_n must stay asserted for at least 3 clk cycles (23.3 ns),
+as section 5 gives. A shorter pulse can end the engine reset while the hclk
+side still holds a status or configuration request that the clk side had
+answered before the reset, and the clk side then answers it a second time.
+The next status copy takes that answer, or a held commit's copy changes 1.7
+to 5.5 ns before the clk side loads it (design review, RV-1). The clk side
+of the status crossing is the same in every release from 1.0 to 1.5, so the
+width applies to all of them, and no release changes the RTL for it. The
+status crossing bench passes rst_n pulses of 1, 2 and 4 clk cycles on
+releases 1.4 and 1.5, since it resolves every synchronizer in two cycles.
+The design review's models, with one extra cycle of resolution, saw the
+fault with pulses shorter than about two clk cycles, and none with pulses of
+16 ns or more.

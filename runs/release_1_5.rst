@@ -237,7 +237,32 @@ targets (idle 10%, partial 33%, gating 97%, flat setup +0.15 ns and hold
 1.4's RTL, reset-x with res_valid's reset taken out, and reset-x on
 release 1.4's RTL with no known frame).
 
-6. Not checked
+6. Full DRC deck and CI
+=======================
+
+Release 1.5's top GDS (4be38bac...) went through the kit's main, extra and
+density rules in one run, ``signoff run -j 4
+signoff/hydrangea_acq_1_5_deck.toml --only drc --out
+build/signoff/hydrangea_acq_1_5_deck``, outside CI and the release run. It
+ended with the twelve minimum-density items open that ``signoff/pending``
+lists for the deck configuration, and no other marker, in 1,505 s:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 15 items passed, 1505 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (2721.60, 680.40) in hydrangea_acq [open: ...]
+           fail rule/M2Fil.h: 39 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+           ...
+
+The window counts of M2Fil.h to M5Fil.h (39, 37, 34 and 39) are release
+1.4's but for Metal5, which has one more.
+
+A clean clone of 6c672de, with an empty HOME, ran ``.ci/run``: all 19 steps
+passed in 1,094 s, with the benches (both levels' coverage and mutants and
+the time-out configuration's bench) taking 1,091 s beside the layout steps,
+of which the top's route took 417 s.
+
+7. Not checked
 ==============
 
 The runs commit_window and transfer_rule passed on release 1.5's RTL in the
