@@ -262,7 +262,27 @@ passed in 1,094 s, with the benches (both levels' coverage and mutants and
 the time-out configuration's bench) taking 1,091 s beside the layout steps,
 of which the top's route took 417 s.
 
-7. Not checked
+7. Release run
+==============
+
+A clean clone of 9cce895, placed beside the lock folder, ran ``make signoff
+SIGNOFF_ARGS=--release`` to exit 0 in 4,426 s (73 minutes 46 seconds). It
+rebuilt release 1.3's partition (GDS 50dd10d6...) and release 1.5's top to
+the same DEF and GDS as the runs above (top GDS 4be38bac...), and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_partition_1_3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hydrangea_acq_1_5: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PARTIAL hydrangea_acq_1_5_timeout (not signed off): 5 passed; ...
+
+Lock, levels, goals and record passed (23 and 25 figures within 2% of
+``signoff.csv``). The time-out configuration passed lock, design, bench,
+gatesim and faults. All 23 own-check lines passed, the slowest being the
+power ratios (2,558 s, most of it the build of the netlist bench) beside the
+sign-off runs.
+
+8. Not checked
 ==============
 
 The runs commit_window and transfer_rule passed on release 1.5's RTL in the
